@@ -130,10 +130,41 @@ sim-lanes3: | build
 	! grep -q 'BENCH FAIL' $(LANES3)/workload.log
 	grep -qx 'FIGURE lanes 3' $(LANES3)/workload.log
 
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+PYTHON_EXE ?= python3
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks on the same layout. Every
+# check runs even when an earlier one fails, and any failure fails the target.
+.PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
+FINAL_CHECKS = build/checks/final
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
+
+own-floorplan: finish
+	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/place.odb
+
+own-scan-shift: finish
+	python3 scripts/scan_shift.py $(BUILD)/6_final.odb --report $(BUILD)/scan_chains.txt \
+	  --work $(FINAL_CHECKS)/scan_shift
+
+own-xcheck: finish
+	python3 scripts/xcheck.py $(BUILD)/6_final.v --work $(FINAL_CHECKS)/xcheck
+
+own-file-ports: finish
+	ODB_FILE=$(BUILD)/6_final.odb openroad -no_init -exit scripts/file_port_nets.tcl
+
+own-tm2: finish
+	$(PYTHON_EXE) scripts/tm2_check.py $(BUILD)/6_final.gds
+
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants, then the flow through placement with its checks, then the constraints
 # judged on the placed database.
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
 	$(MAKE) flow-ci xcheck scan-shift

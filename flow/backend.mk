@@ -16,7 +16,7 @@ BACKEND_OPENROAD = openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: cts route finish
 
-CTS_KEY := $(call stage_key,flow/cts.tcl $(SDC_FILE) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS),$(PLACE_KEY))
+CTS_KEY := $(call stage_key,flow/cts.tcl flow/bist_fanout.tcl $(SDC_FILE) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS),$(PLACE_KEY))
 ROUTE_KEY := $(call stage_key,flow/route.tcl,$(CTS_KEY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 FINISH_KEY := $(call stage_key,flow/finish.tcl scripts/layout_png.tcl $(GDS_FILES) \
   $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,$(ROUTE_KEY))

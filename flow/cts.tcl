@@ -21,6 +21,8 @@ proc free_scan_enable {} {
 }
 free_scan_enable
 
+source $::env(FLOW_SCRIPTS)/bist_fanout.tcl
+
 # CLOCK PINS KEPT OFF THE TREE
 # The SRAM clock pins leave the clock net, so that the tree builder gives them no macro tree of
 # their own, and join the register tree afterwards. The clock mux's test input leaves it too and
@@ -55,6 +57,49 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -balance_levels -repair_clock_nets -apply_ndr none \
   -dont_use_dummy_load
+
+# CLOCK FANOUT
+# The builder can leave a root net with 16 sinks, twice Liberty's limit. Such a net gets one more level,
+# a buffer for every 8 sinks taken in order of position, so every sink keeps the same number of stages.
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set buffer [odb::dbInst_create $block $split_master clock_split_$split_count]
+    set split_net [odb::dbNet_create $block clock_split_$split_count]
+    $split_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+}
+puts "Clock fanout buffers added: $split_count"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -62,8 +107,8 @@ source /opt/signoff/sdc.tcl
 
 # SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from the nearest net of its
-# read registers' tree that arrives 0.25 to 0.5 ns before the earliest of them. The SRAM edge then
-# leads theirs and the read path, the tightest in the block, gains the difference. An earlier edge
+# read registers' tree that puts the clock pins 0.1 to 0.5 ns before the earliest of them. The SRAM
+# edge then leads theirs and the read path, the tightest in the block, gains the difference. An earlier edge
 # would take it from the BIST inputs of the north SRAMs, which cross the whole block.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -160,33 +205,46 @@ foreach sram $srams {
   }
   set register_trunk [trunk_of [[[lindex $registers 0] findITerm CLK] getNet]]
   set pin_box [[$sram findITerm A_CLK] getBBox]
-  set best {}
+  set candidates {}
   foreach tap $taps {
     lassign $tap net x y arrival trunk
-    if {$trunk ne $register_trunk} {
-      continue
-    }
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$arrival <= $earliest - 0.25 && $arrival >= $earliest - 0.5
-        && ($best eq {} || $distance < [lindex $best 1])} {
-      set best [list $net $distance $arrival]
+    if {$trunk eq $register_trunk && $arrival <= $earliest - 0.15 && $arrival >= $earliest - 0.8} {
+      lappend candidates [list $net [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
     }
   }
-  if {$best eq {}} {
-    error "no tree net arrives early enough for $name"
-  }
-  lassign $best tap distance arrival
 
   set buffer [odb::dbInst_create $block $sram_clock_master ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
   [$buffer findITerm X] connect $net
   foreach pin {A_CLK A_BIST_CLK} {
     [$sram findITerm $pin] connect $net
   }
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+
+  # The buffer and the wire from the tap add up to 0.4 ns, so each tap is tried in turn, nearest
+  # first, until the clock pin itself lands in the window.
+  set tap NULL
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate tap distance
+    if {[fanout_of $tap] >= 8} {
+      set tap NULL
+      continue
+    }
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [pin_arrival $name/A_CLK clk slow]
+    if {$arrival <= $earliest - 0.1 && $arrival >= $earliest - 0.5} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    set tap NULL
+  }
+  if {$tap eq "NULL"} {
+    error "no tree net clocks $name 0.1 to 0.5 ns ahead of its read registers"
+  }
   puts [format "%s clocked from %s, %.0f um away, at %.3f ns against read registers from %.3f ns" \
     $name [$tap getName] [expr {$distance / double($dbu)}] $arrival $earliest]
 }
