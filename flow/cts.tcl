@@ -81,7 +81,7 @@ foreach net [$block getNets] {
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set buffer [odb::dbInst_create $block $split_master clock_split_$split_count]
-    set split_net [odb::dbNet_create $block clock_split_$split_count]
+    set split_net [odb::dbNet_create $block clock_split_net_$split_count]
     $split_net setSigType CLOCK
     set sum_x 0
     set sum_y 0
@@ -267,7 +267,7 @@ set chain 0
 proc add_chain_buffer {} {
   global block mux chain chain_master chain_net chain_x chain_y
   set buffer [odb::dbInst_create $block $chain_master aclk_delay_$chain]
-  set net [odb::dbNet_create $block aclk_delay_$chain]
+  set net [odb::dbNet_create $block aclk_delay_net_$chain]
   $net setSigType CLOCK
   foreach iterm [$chain_net getITerms] {
     if {[$iterm getInst] ne $mux && [$iterm isInputSignal]} {
