@@ -303,9 +303,10 @@ def cases():
              other_phase="equal"),
         Case("restart", 14, position=3000, code=20, phase=1, midamble=3, quadrants=[1], restarts=1,
              silent_chips=model.SUBFRAME),
-        # The echo gains during tracking, so it wins the midamble while the first path keeps the timing.
-        Case("multipath", 15, position=1000, code=4, phase=0, midamble=1, quadrants=list(model.S1), shift=3,
-             paths=[Path(), Path(3, 0.85j, 1.15j)], multiframe="S1"),
+        # The echo gains during tracking, so it wins the midamble while the first path keeps the timing. The bench
+        # loads the midambles after capture 0, so captures 1 to 4 carry S2.
+        Case("multipath", 15, position=1000, code=4, phase=0, midamble=1, quadrants=[1] + list(model.S2), shift=3,
+             paths=[Path(), Path(3, 0.85j, 1.15j)], multiframe="S2"),
     ]
     return listed
 
