@@ -99,6 +99,7 @@ clean-flow:
 
 # BACK END
 -include flow/backend.mk
+-include flow/views.mk
 
 # OWN CHECKS
 xcheck: synth
