@@ -136,12 +136,13 @@ PYTHON_EXE ?= python3
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks on the same layout. Every
-# check runs even when an earlier one fails, and any failure fails the target.
+# check runs even when an earlier one fails, and any failure fails the target. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 .PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
 FINAL_CHECKS = build/checks/final
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

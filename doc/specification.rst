@@ -319,6 +319,9 @@ signal pins on one long edge (Metal2) and its supplies on Metal4, so only two fi
 * Pass-through corridor along the south edge of the logic band, over the pinless tops of S2 and S3, with ``jd_in_*``
   and ``jd_out_*`` at its height. The bus never crosses an SRAM.
 * Halos: 20 um on every SRAM's pin edge, 40 um on its other sides. The dout registers sit in the rows nearest the pins.
+* BIST write inputs: each leaves its port buffer in two branches, one along the score channel to S0 to S3 and one up
+  the east strip and across the logic band to a buffer at each capture SRAM's pin, so no BIST net crosses the score
+  bank and hold delay for the near score SRAMs stays off the long branch.
 
 Pins: ``rx_*`` and ``jd_in_*`` west; ``jd_out_*`` east; AXI, ``irq``, ``subframe_strobe``, clocks and resets north;
 BIST and scan south.
@@ -327,10 +330,10 @@ Power grid
 ----------
 
 Metal1 follow-pin rails, TopMetal1 vertical straps over the whole core (the block's supply pins), and Metal5
-horizontal straps over every SRAM to join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` to TopMetal1. Metal5 over the
-logic is added only as far as static IR drop needs, and never in the pass-through corridor. There is no ring and
-nothing on TopMetal2, which belongs to the chip. Static IR drop stays within 3% per rail. The power estimated in the
-plan is 20 to 40 mW.
+horizontal straps over every SRAM to join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` to TopMetal1. Every rail meets
+every TopMetal1 strap of its net through a via stack, the rows next to the score SRAMs' pin edges included, and no
+Metal5 is used over the logic. There is no ring and nothing on TopMetal2, which belongs to the chip. Static IR drop
+stays within 3% per rail. The power estimated in the plan is 20 to 40 mW.
 
 Timing budgets
 --------------

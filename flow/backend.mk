@@ -14,14 +14,15 @@ SRAM_EMPTY_CELLS = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 BACKEND_THREADS = 8
 BACKEND_OPENROAD = openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 CTS_KEY := $(call stage_key,flow/cts.tcl flow/bist_fanout.tcl $(SDC_FILE) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS),$(PLACE_KEY))
 ROUTE_KEY := $(call stage_key,flow/route.tcl,$(CTS_KEY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+ECO_KEY := $(call stage_key,flow/eco.tcl flow/extract.tcl constraints/shift.sdc $(PLATFORM_DIR)/rcx_patterns.rules,$(ROUTE_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl scripts/layout_png.tcl $(GDS_FILES) \
-  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,$(ROUTE_KEY))
+  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,$(ECO_KEY))
 
-$(foreach stage,cts route,$(if $(wildcard $(BUILD)/$(stage).odb),,$(shell rm -f $(STAMPS)/$(stage).*)))
+$(foreach stage,cts route eco,$(if $(wildcard $(BUILD)/$(stage).odb),,$(shell rm -f $(STAMPS)/$(stage).*)))
 $(if $(wildcard $(BUILD)/6_final.odb $(BUILD)/6_final.gds),,$(shell rm -f $(STAMPS)/finish.*))
 
 # CLOCK TREE
@@ -40,12 +41,30 @@ $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 	$(BACKEND_OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 	touch $@
 
+# ECO
+# Timing and design-rule misses left after routing are repaired on the extracted wires, first in mode
+# func, then hold in mode shift, each with its own extraction and incremental route.
+eco: $(call stamp,eco,$(ECO_KEY))
+
+$(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
+	rm -f $(STAMPS)/eco.* $(BUILD)/eco.odb
+	ODB_FILE=$(BUILD)/route.odb SPEF_STEM=$(BUILD)/route \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/extract_route.log flow/extract.tcl
+	ECO_MODE=func ECO_SDC=$(SDC_FILE) ECO_INPUT=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/route \
+	  ECO_OUTPUT=$(BUILD)/eco_func.odb $(BACKEND_OPENROAD) -log $(BUILD)/eco_func.log flow/eco.tcl
+	ODB_FILE=$(BUILD)/eco_func.odb SPEF_STEM=$(BUILD)/eco_func \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl
+	ECO_MODE=shift ECO_SDC=constraints/shift.sdc ECO_INPUT=$(BUILD)/eco_func.odb ECO_SPEF=$(BUILD)/eco_func \
+	  ECO_OUTPUT=$(BUILD)/eco.odb $(BACKEND_OPENROAD) -log $(BUILD)/eco_shift.log flow/eco.tcl
+	test -s $(BUILD)/eco.odb
+	touch $@
+
 # FINAL VIEWS
 # KLayout finds the LEFs of its technology file relative to the DEF's folder, so the technology
 # file is written next to the DEF.
 finish: $(call stamp,finish,$(FINISH_KEY))
 
-$(call stamp,finish,$(FINISH_KEY)): $(call stamp,route,$(ROUTE_KEY))
+$(call stamp,finish,$(FINISH_KEY)): $(call stamp,eco,$(ECO_KEY))
 	rm -f $(STAMPS)/finish.* $(BUILD)/6_final.gds
 	$(BACKEND_OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \

@@ -124,4 +124,50 @@ foreach bterm $bist_ports {
   }
 }
 puts "BIST write inputs rebuilt: [llength $bist_ports] nets, $removed placement buffers removed"
+
+# MEMORY ENABLES
+# Each SRAM's BIST enable leaves its own gate in the readback unit near the ports. Placement left a chain of
+# single-strength buffers on it, which missed setup into C1 by 0.3 ns. The chain is replaced by one
+# buffer at the SRAM pin, and repair then adds repeaters sized for the wire.
+set removed 0
+foreach sram [concat $score_srams $capture_srams] {
+  set iterm [$sram findITerm A_BIST_MEN]
+  set net [$iterm getNet]
+  set chain {}
+  while {[llength [$net getITerms]] == 2} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  $iterm disconnect
+  foreach buffer $chain {
+    set output [[$buffer findITerm X] getNet]
+    foreach buffer_iterm [$buffer getITerms] {
+      $buffer_iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  set pin_box [$iterm getBBox]
+  set halo [$sram getTransformedHalo]
+  if {[[$sram getBBox] yMin] > [$pin_box yMin] - $dbu} {
+    set y [expr {[[$sram getBBox] yMin] - [$halo yMin] - 8 * $dbu}]
+  } else {
+    set y [expr {[[$sram getBBox] yMax] + [$halo yMax] + 8 * $dbu}]
+  }
+  set name [string map {/ _} [$sram getName]]_bist_men
+  set men_net [place_bist_buffer $block $name $bist_buffer_master $net \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $y]
+  $iterm connect $men_net
+}
+puts "BIST memory enables rebuilt: 6 nets, $removed placement buffers removed"
 detailed_placement

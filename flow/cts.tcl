@@ -100,6 +100,58 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock fanout buffers added: $split_count"
+
+# Registers that the builder hung on a trunk net can sit hundreds of microns from its driver, where a
+# trunk that detours round an SRAM reached one with 0.31 ns of slew against the 0.15 ns allowed. Such
+# registers get a buffer of their own beside them.
+set register_master [[ord::get_db] findMaster sg13g2_buf_4]
+set register_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $dbu} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $register_master clock_register_$register_buffers]
+  set register_net [odb::dbNet_create $block clock_register_net_$register_buffers]
+  $register_net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $register_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $register_net
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr register_buffers
+}
+puts "Clock buffers for distant registers: $register_buffers"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -406,9 +458,9 @@ report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
 # TIMING REPAIR
-# Long nets get a buffer every 600 um. Placement left single-strength buffers on BIST nets that
-# cross the block, and at global route they drove half a picofarad with 3 ns of slew.
-repair_design -max_wire_length 600
+# Long nets get a buffer every 600 um. Slew and capacitance keep a 20% margin, because sign-off
+# extracts the slow corner with 12% more capacitance than the flow's nominal rules.
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
 
 # Setup keeps a margin because it reads worse at global route than after the tree.
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp

@@ -1,5 +1,5 @@
 # DESIGN
-read_db $::env(FLOW_BUILD)/route.odb
+read_db $::env(FLOW_BUILD)/eco.odb
 define_corners slow fast
 foreach lib $::env(KIT_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -17,11 +17,17 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
   $::env(FLOW_BUILD)/6_final.v
 
 # PARASITICS
-# The platform has one set of extraction rules, so a single nominal SPEF serves both corners.
+# The platform's rules are nominal, so the corners take their capacitance 12% above and below it, as
+# sign-off does. adjust_rc scales the one extraction for each corner.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/6_final.spef
-read_spef $::env(FLOW_BUILD)/6_final.spef
+foreach {corner scale} [list slow 1.12 fast 0.88] {
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $::env(FLOW_BUILD)/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_BUILD)/6_final_$corner.spef
+}
 
 # CONSTRAINTS
 # Read once the parasitics are in, so that the port budgets count from the extracted arrivals.

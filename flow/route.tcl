@@ -66,11 +66,12 @@ report_slack "Slack at global route"
 
 # REPAIR AT GLOBAL ROUTE
 # Repair only where the global-route parasitics show a miss, and with a margin, since each round
-# reroutes the nets it touched.
+# reroutes the nets it touched. Buffer removal stays off: it took the repeaters off the BIST enable of
+# C1 and left a NOR gate driving 0.17 pF with 2.2 ns of slew.
 if {[setup_slack] < 0.0 || [hold_slack] < 0.0} {
   global_route -start_incremental
   if {[setup_slack] < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+    repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 0.05
   detailed_placement
@@ -92,9 +93,10 @@ write_db $::env(FLOW_BUILD)/global_route.odb
 
 # ROUTING GATE
 # Detailed routing and its antenna rounds take about 20 minutes here, so they start only on a clean
-# global route with setup close to met. Otherwise the worst paths and the congestion are reported and the stage stops.
+# global route with setup within 3% of the period, which the ECO after routing can still recover.
+# Otherwise the worst paths and the congestion are reported and the stage stops.
 puts [format "Global route overflow %d, setup WNS %.3f ns at slow" $overflow [setup_slack]]
-if {$overflow > 0 || [setup_slack] < -0.1} {
+if {$overflow > 0 || [setup_slack] < -0.25} {
   report_checks -path_delay max -scenes slow -group_path_count 5 -format end
   report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout}
   error "global route not ready for detailed routing (overflow $overflow, see $reports/congestion.rpt)"

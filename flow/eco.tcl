@@ -1,0 +1,206 @@
+# DESIGN
+read_db $::env(ECO_INPUT)
+set mode $::env(ECO_MODE)
+define_corners slow fast
+foreach lib $::env(KIT_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(KIT_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# PARASITICS
+# The routed wires come extracted from a session of their own, one file for each corner. A global route
+# is made first, because the resizer estimates the nets that it changes from the router's own state, and
+# crashes without it. It sees none of the routed wires, so its congestion figures mean nothing here.
+global_route -allow_congestion
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+}
+
+# CONSTRAINTS
+# The ECO runs once for each mode, since the mode's SDC is read whole in a session of its own. In mode
+# func the scan enable is held free as in the flow, so that shift paths keep their hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
+
+proc report_slack {title} {
+  puts "\n$title"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "  %-4s setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+}
+
+# Setup counts only in mode func: shift runs at 20 ns with most of it to spare.
+proc worst_slack {mode} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set paths [expr {$mode eq "func" ? {max min} : {min}}]
+    foreach path $paths {
+      set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $path] * 1e9)}]
+    }
+  }
+  return $worst
+}
+
+report_slack "Mode $mode, extracted slack before the ECO"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The margin covers the difference between this extraction and sign-off's, and the nets that the ECO
+# reroutes.
+set margin 0.05
+set design_rules_met [expr {$mode ne "func"
+  || ([sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0)}]
+if {[worst_slack $mode] >= $margin && $design_rules_met} {
+  puts "Mode $mode needs no ECO"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  exit
+}
+
+# REPAIR
+# Buffer removal stays off, because its slack estimate asks the global router for pin positions
+# that it does not hold in this session.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_last_gasp
+}
+repair_timing -hold -hold_margin $margin
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_last_gasp
+}
+
+# Repair buffers join no group, so those inside a fence join its group before legalization.
+foreach group [$block getGroups] {
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE"
+        && [$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+        && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+      $group addInst $inst
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO reroutes [llength $touched] nets"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+estimate_parasitics -global_routing
+report_slack "Mode $mode, slack after the ECO at global route"
+
+# ROUTE
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+set_thread_count 8
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# ANTENNAS
+# repair_antennas would route its diodes with the router's congestion check on, and the global router
+# of this session sees none of the routed wires, so its congestion is spurious and the detailed router
+# refuses the guides (DRT-0352). A diode is put beside every gate pin that check_antennas reports, and
+# its net is routed again like the others.
+proc antenna_pins {report} {
+  set pins {}
+  set net ""
+  set pin ""
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^  Pin: +(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      lappend pins [list $net $pin]
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set antenna_rounds 0
+set diodes 0
+while {[check_antennas -report_file $reports/antenna_eco_$mode.rpt] > 0 && $antenna_rounds < 3} {
+  remove_fillers
+  global_route -start_incremental
+  foreach entry [antenna_pins $reports/antenna_eco_$mode.rpt] {
+    lassign $entry net_name pin_name
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "antenna report names $pin_name on $net_name, which the database lacks"
+    }
+    set diode [odb::dbInst_create $block $diode_master ANTENNA_ECO_${mode}_$diodes]
+    [$diode findITerm A] connect $net
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr diodes
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  incr antenna_rounds
+}
+puts "Mode $mode, ECO antenna diodes: $diodes"
+global_connect
+write_db $::env(ECO_OUTPUT)
+puts "Mode $mode, ECO detailed route violations: $violations"
