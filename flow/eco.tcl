@@ -109,8 +109,25 @@ foreach group [$block getGroups] {
     }
   }
 }
-detailed_placement
-check_placement -verbose
+# Only new and resized cells may move. Legalizing them among free neighbours moved a score register
+# 190 um in a trial and cost 1.7 ns of setup.
+proc legalize_new_cells {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize_new_cells $block $before
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
 set touched {}
@@ -191,7 +208,13 @@ while {[check_antennas -report_file $reports/antenna_eco_$mode.rpt] > 0 && $ante
     }
     incr diodes
   }
-  detailed_placement
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ANTENNA_ECO_* [$inst getName]]} {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+  legalize_new_cells $block $before
   global_route -end_incremental -allow_congestion
   filler_placement $fill_cells
   check_placement -verbose
