@@ -126,9 +126,11 @@ foreach bterm $bist_ports {
 puts "BIST write inputs rebuilt: [llength $bist_ports] nets, $removed placement buffers removed"
 
 # MEMORY ENABLES
-# Each SRAM's BIST enable leaves its own gate in the readback unit near the ports. Placement left a chain of
-# single-strength buffers on it, which missed setup into C1 by 0.3 ns. The chain is replaced by one
-# buffer at the SRAM pin, and repair then adds repeaters sized for the wire.
+# Each SRAM's BIST enable leaves its own gate in the readback unit, which sits in the score channel.
+# Placement left a chain of single-strength buffers on it, which missed setup into C1 by 0.3 ns. The
+# chain is replaced by one buffer at the SRAM pin. A capture SRAM's enable first passes two buffers at
+# the channel's mouth and at the foot of the logic band, because a straight wire from the channel to C1
+# runs round S3 (1.4 ns in R08).
 set removed 0
 foreach sram [concat $score_srams $capture_srams] {
   set iterm [$sram findITerm A_BIST_MEN]
@@ -165,6 +167,10 @@ foreach sram [concat $score_srams $capture_srams] {
     set y [expr {[[$sram getBBox] yMax] + [$halo yMax] + 8 * $dbu}]
   }
   set name [string map {/ _} [$sram getName]]_bist_men
+  if {$sram in $capture_srams} {
+    set net [place_bist_buffer $block ${name}_channel $bist_buffer_master $net $strip_x $channel_y]
+    set net [place_bist_buffer $block ${name}_band $bist_buffer_master $net $strip_x $band_y]
+  }
   set men_net [place_bist_buffer $block $name $bist_buffer_master $net \
     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $y]
   $iterm connect $men_net

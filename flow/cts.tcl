@@ -12,7 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_buf_1}
 
 # Held free as in placement, so that shift paths get hold repair.
 proc free_scan_enable {} {
@@ -103,7 +103,8 @@ puts "Clock fanout buffers added: $split_count"
 
 # Registers that the builder hung on a trunk net can sit hundreds of microns from its driver, where a
 # trunk that detours round an SRAM reached one with 0.31 ns of slew against the 0.15 ns allowed. Such
-# registers get a buffer of their own beside them.
+# registers get a buffer beside them, one for each cluster, since one buffer for registers 800 um
+# apart left 0.2 ns of slew (R08).
 set register_master [[ord::get_db] findMaster sg13g2_buf_4]
 set register_buffers 0
 foreach net [$block getNets] {
@@ -130,26 +131,42 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[llength $far] == 0} {
-    continue
+  # Registers within 100 um of each other share a buffer.
+  set groups {}
+  foreach load [lsort -integer -index 0 $far] {
+    lassign $load x y
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex [lindex $groups $g] 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= 100 * $dbu && [llength [lindex $groups $g]] < 8} {
+        lset groups $g [concat [lindex $groups $g] [list $load]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $load]
+    }
   }
-  set buffer [odb::dbInst_create $block $register_master clock_register_$register_buffers]
-  set register_net [odb::dbNet_create $block clock_register_net_$register_buffers]
-  $register_net setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    lassign $load x y iterm
-    $iterm disconnect
-    $iterm connect $register_net
-    incr sum_x $x
-    incr sum_y $y
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $register_master clock_register_$register_buffers]
+    set register_net [odb::dbNet_create $block clock_register_net_$register_buffers]
+    $register_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $register_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $register_net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr register_buffers
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $register_net
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  incr register_buffers
 }
 puts "Clock buffers for distant registers: $register_buffers"
 set_propagated_clock [all_clocks]

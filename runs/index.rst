@@ -13,12 +13,15 @@ R03   3c2c369    detailed placement          +0.11     0.00      -0.81     0    
 R04   d12971e    detailed placement          +0.51     0.00      -0.82     0         --         --    0.713
 R05   08f73a6    GDS, extracted timing       -1.002    -8.65     -0.239    0         0          42457 0.738
 R06   08f73a6    global route (gate stop)    -0.340    -0.56     -0.226    0         --         --    --
+R07   50a9d64    GDS, sign-off without decks -0.302    -0.30     -0.283    0         0          44524 0.760
+R08   4ce2bf6    GDS after ECO, same checks  -1.383    -1.50     +0.072    0         0          44618 0.762
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
-the back-end stages of 08f73a6 on R03's placement and times with propagated clocks and extracted parasitics; its DRC figure is
-the router's own count, not the kit's deck. R02's
-figures other than the overflow were not kept.
+the back-end stages of 08f73a6 on R03's placement and times with propagated clocks and extracted parasitics; its DRC
+figure is the router's own count, not the kit's deck. R02's figures other than the overflow were not kept. From R07
+on, the figures are the sign-off command's (``--only layout,timing,logic``): setup at the slow corner in mode func,
+hold the worst over every mode and corner, DRC the router's markers as sign-off counts them.
 
 Records:
 
@@ -27,4 +30,6 @@ Records:
 * ``r04-lane-strips.rst``: lane strips beside the segment file, every file port net under 400 um at placement.
 * ``r05-first-route.rst``: the first clock tree, route and GDS, and the BIST paths that fail setup.
 * ``r06-r04-global-route.rst``: the back end on the R04 placement, stopped at the route gate by BIST paths.
+* ``r07-first-signoff.rst``: the BIST fan-out rebuilt, the first layout judged by sign-off, and what it found.
+* ``r08-eco.rst``: rail via stacks, corner extraction and the ECO stage after routing.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.
