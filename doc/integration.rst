@@ -10,8 +10,9 @@ Clocks
 * ``clk`` at 122.88 MHz and ``aclk`` at 61.44 MHz, with ``aclk`` divided from ``clk`` by the chip's clock unit.
   The rising edges of ``aclk`` must come with every second rising edge of ``clk``.
 * ``aclk`` must arrive at its pin between 0 and 1.0 ns after ``clk`` arrives at its pin. The block is signed off for
-  exactly that window (a source latency of 0 to 1.0 ns on ``aclk``), in setup and in hold, and the Liberty views are
-  written with it. Outside the window the ``clk`` to ``aclk`` transfers are not covered.
+  exactly that window, in setup and in hold. The constraints take it as 1.0 ns more setup uncertainty from ``aclk``
+  to ``clk`` and 1.0 ns more hold uncertainty from ``clk`` to ``aclk``, which are internal paths, so the Liberty
+  views carry no trace of it. Outside the window the ``clk`` to ``aclk`` transfers are not covered.
 * In test mode the block does not use ``aclk``. Scan shift runs on ``clk`` alone, at up to 50 MHz.
 
 Resets
@@ -44,3 +45,25 @@ Power
 The block's supplies are the TopMetal1 straps, vertical over the whole core. The chip grid joins them from
 TopMetal2, which the block leaves free. The static IR drop inside the block is held to the specification's 3% per
 rail, which is the block's share of the chip's budget.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/`` from the final layout:
+
+=========================== =========================================================================================
+file                        contents
+=========================== =========================================================================================
+``olingo_cse.gds``          the layout, streamed from the final database with the kit's cell and SRAM layouts
+``olingo_cse.lef``          the abstract, with the supply pins on TopMetal1 and the signal pins on the edges
+``olingo_cse.v``            the final netlist without fill cells (antenna diodes included, since the SPEF names them)
+``olingo_cse_slow.lib``     timing at the slow corner (1.08 V, 125 C), with capacitance 12% above nominal
+``olingo_cse_fast.lib``     timing at the fast corner (1.32 V, -40 C), with capacitance 12% below nominal
+``olingo_cse_*.spef``       the extracted wires at each corner
+``olingo_cse.sdc``          the functional constraints as timed on the final layout, every value resolved
+=========================== =========================================================================================
+
+Each Liberty view is written in a session with only its own corner loaded, so the fast view keeps the fast
+clock-to-output. The views are written with no driving cell on the clock ports, since the parent times its own tree
+up to them. Data inputs keep the specification's ``sg13g2_buf_4`` driver. The views hold no derate or uncertainty,
+so the parent applies its own.

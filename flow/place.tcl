@@ -11,9 +11,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# Repair uses no single-strength buffer. The fanout trees that it built of sg13g2_buf_1 failed slew
-# and capacitance once extracted, on the reset tree and on BIST nets (R05, R07, R08).
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_buf_1}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # SCAN ENABLE
 # The flow leaves scan_en free, where the SDC holds it low for sign-off's functional mode. Held low,

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_buf_1}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 # Held free as in placement, so that shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
@@ -93,10 +93,11 @@ write_db $::env(FLOW_BUILD)/global_route.odb
 
 # ROUTING GATE
 # Detailed routing and its antenna rounds take about 20 minutes here, so they start only on a clean
-# global route with setup within 3% of the period, which the ECO after routing can still recover.
-# Otherwise the worst paths and the congestion are reported and the stage stops.
+# global route with setup within about 4% of the period. The ECO after routing recovers that much: R08's
+# lane paths stood at -0.27 ns before it and were met after it. Otherwise the worst paths and the
+# congestion are reported and the stage stops.
 puts [format "Global route overflow %d, setup WNS %.3f ns at slow" $overflow [setup_slack]]
-if {$overflow > 0 || [setup_slack] < -0.25} {
+if {$overflow > 0 || [setup_slack] < -0.35} {
   report_checks -path_delay max -scenes slow -group_path_count 5 -format end
   report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout}
   error "global route not ready for detailed routing (overflow $overflow, see $reports/congestion.rpt)"

@@ -15,13 +15,15 @@ R05   08f73a6    GDS, extracted timing       -1.002    -8.65     -0.239    0    
 R06   08f73a6    global route (gate stop)    -0.340    -0.56     -0.226    0         --         --    --
 R07   50a9d64    GDS, sign-off without decks -0.302    -0.30     -0.283    0         0          44524 0.760
 R08   4ce2bf6    GDS after ECO, same checks  -1.383    -1.50     +0.072    0         0          44618 0.762
+R09   be07e52    GDS after ECO, flow's own   -4.040    -11.80    +0.051    0         0          --    --
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
 the back-end stages of 08f73a6 on R03's placement and times with propagated clocks and extracted parasitics; its DRC
 figure is the router's own count, not the kit's deck. R02's figures other than the overflow were not kept. From R07
 on, the figures are the sign-off command's (``--only layout,timing,logic``): setup at the slow corner in mode func,
-hold the worst over every mode and corner, DRC the router's markers as sign-off counts them.
+hold the worst over every mode and corner, DRC the router's markers as sign-off counts them. R09 was not judged by
+sign-off, and its figures are the flow's own, with sign-off's corner scaling of the extraction.
 
 Records:
 
@@ -32,4 +34,5 @@ Records:
 * ``r06-r04-global-route.rst``: the back end on the R04 placement, stopped at the route gate by BIST paths.
 * ``r07-first-signoff.rst``: the BIST fan-out rebuilt, the first layout judged by sign-off, and what it found.
 * ``r08-eco.rst``: rail via stacks, corner extraction and the ECO stage after routing.
+* ``r09-no-single-buffers.rst``: repair without single-strength buffers, a failed run, reverted.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.

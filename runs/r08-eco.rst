@@ -43,5 +43,5 @@ The remaining misses
   write inputs do.
 * The clock buffer for distant registers was placed at the centroid of registers 800 um apart. Distant registers are
   now grouped within 100 um, a buffer for each group.
-* The 300.8 fF miss is a single-strength buffer of placement's reset fanout tree. Repair no longer uses
-  ``sg13g2_buf_1``.
+* The 300.8 fF miss is a single-strength buffer of placement's reset fanout tree. Taking ``sg13g2_buf_1`` out of
+  every repair was tried in R09 and reverted, so this miss stays open.
