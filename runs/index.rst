@@ -16,13 +16,15 @@ R06   08f73a6    global route (gate stop)    -0.340    -0.56     -0.226    0    
 R07   50a9d64    GDS, sign-off without decks -0.302    -0.30     -0.283    0         0          44524 0.760
 R08   4ce2bf6    GDS after ECO, same checks  -1.383    -1.50     +0.072    0         0          44618 0.762
 R09   be07e52    GDS after ECO, flow's own   -4.040    -11.80    +0.051    0         0          --    --
+R10   66f98c3    whole sign-off: PASS        +0.121    0.00      +0.066    0         0          44639 0.763
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
 the back-end stages of 08f73a6 on R03's placement and times with propagated clocks and extracted parasitics; its DRC
 figure is the router's own count, not the kit's deck. R02's figures other than the overflow were not kept. From R07
 on, the figures are the sign-off command's (``--only layout,timing,logic``): setup at the slow corner in mode func,
-hold the worst over every mode and corner, DRC the router's markers as sign-off counts them. R09 was not judged by
+hold the worst over every mode and corner, DRC the router's markers as sign-off counts them (R10 also passed the
+kit's DRC and LVS decks). R09 was not judged by
 sign-off, and its figures are the flow's own, with sign-off's corner scaling of the extraction.
 
 Records:
@@ -35,4 +37,12 @@ Records:
 * ``r07-first-signoff.rst``: the BIST fan-out rebuilt, the first layout judged by sign-off, and what it found.
 * ``r08-eco.rst``: rail via stacks, corner extraction and the ECO stage after routing.
 * ``r09-no-single-buffers.rst``: repair without single-strength buffers, a failed run, reverted.
+* ``r10-full-signoff.rst``: the first whole sign-off run, SIGNOFF PASS, and RTL freeze.
+* ``signoff.csv``: the figures of R10's run, written by ``signoff run --record``.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.
+
+RTL freeze
+----------
+
+The RTL is frozen with R10's sign-off. It has not changed since 3c2c369. From here on an RTL change needs a reason
+from a report, a review or a failing test, written in its commit.

@@ -31,7 +31,7 @@ placed netlist. ``make signoff`` runs all five on the final layout (targets ``ow
 ``own-xcheck``, ``own-file-ports`` and ``own-tm2``) and fails on any miss. On R08's final layout they all passed:
 8 chains of 697 or 698 flops shifted (spread 0.1% of the mean), no control output was unknown after reset, the
 longest segment-file port net was 315.8 um routed, and the GDS had no TopMetal2 shape. R07's layout gave 313.7 um
-and no TopMetal2 shape.
+and no TopMetal2 shape. On R10, the layout signed off, all five passed again (319.5 um, spread 0.1%).
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed. Sign-off's own check holds clock pins
 to 150 ps at the typical corner.

@@ -8,15 +8,36 @@ phase. Firmware reaches it over AXI4-Lite. The joint detector's 128-bit soft-sym
 in exactly two register stages.
 
 It is one flat hard macro in IHP SG13G2 with six RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and about 33,000 cells
-(44,600 after scan, clock tree and repair), 2085 x 1402 um, closed at 122.88 MHz (8.138 ns) at the slow corner.
+(44,639 placed after scan, clock tree and repair), 2085 x 1402 um, closed at 122.88 MHz (8.138 ns) at the slow corner.
 
-![Routed layout, run RUN_PICTURE](runs/PICTURE_FILE)
+![Routed layout, run R10](runs/r10-routed.png)
 
-**Status: not signed off.** STATUS_TEXT Open items stand in `signoff/pending`. The RTL is frozen (see below).
+**Status: signed off.** Run R10 (the flow of commit 66f98c3) gave SIGNOFF PASS from `make signoff`, and the project's own checks passed on the same layout. `signoff/pending` is empty. The stages came from the build cache, keyed by content to that commit; a rebuild from an empty build folder has not been run. The RTL is frozen (see below).
 
 ## Targets and results
 
-TARGETS_TABLE
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 4 not applicable | R10, 66f98c3 |
+| function, bit-exact against the model | all bench runs pass | 11 of 11 runs pass, on RTL and on the synthesized and final netlists | R10, 66f98c3 |
+| sweep length (four lanes) | at most 86 cycles | 64 cycles | R10, 66f98c3 |
+| sweep cycles x lanes | at most 258 | 256 | R10, 66f98c3 |
+| pass-through latency | exactly two cycles | 2 cycles | R10, 66f98c3 |
+| planned size | about 30,000 cells | 31,238 logic cells (33,146 synthesized, 44,639 placed with scan, tree and repair) | R01, R10 |
+| starting utilization | 53% | 53.0% after the scan swap; 58.4% final with macros | R04, R10 |
+| setup, slow corner, OCV, modes func and shift | met | +0.121 (func, slow) ns worst | R10, 66f98c3 |
+| hold, every corner, modes func and shift | met | +0.066 (func and shift, fast) ns worst | R10, 66f98c3 |
+| clock uncertainty 250 / 400 / 50 ps | in the SDC | passes the sdc check | R10, 66f98c3 |
+| port budgets (3.3, 3.7 and 8.1 ns) | in the SDC | passes the sdc check | R10, 66f98c3 |
+| scan chains balanced | within 10% | 8 chains of 697 or 698 flops, shifted through on the final netlist | R10, 66f98c3 |
+| longest segment-file port net | 400 um routed | 319.5 um | R10, 66f98c3 |
+| static IR drop | 3% per rail | 0.108% | R10, 66f98c3 |
+| DRC and LVS (kit decks) | clean | both clean (862 DRC rules; SRAM inner cells black-boxed by the kit) | R10, 66f98c3 |
+| routing, antennas | clean | 0 router markers, antenna check passes | R10, 66f98c3 |
+| TopMetal2 | none (chip's layer) | no shape | R10, 66f98c3 |
+| line and branch coverage | 90% | passes | R10, 66f98c3 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control | R10, 66f98c3 |
+| power on the workload | 20 to 40 mW planned | 39.2 mW (SRAM accesses not modelled) | R10, 66f98c3 |
 
 ## Layout of the repository
 
@@ -65,9 +86,23 @@ slew limit on clock paths, so the project has no clock-slew script; sign-off hol
 
 ## RTL freeze
 
-The RTL is frozen at RTL_FREEZE_COMMIT. From here on an RTL change needs a reason from a report, a review or a
+The RTL is frozen as it stands at this landing. It has not changed since 3c2c369. From here on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
 ## Open items
 
-OPEN_ITEMS
+- The SYNC_DL table is a documented substitute (a Gold family) from `model/syncdl_codes.py`, because TS 25.223,
+  Annex AA (Table AA.1) could not be obtained. It stays open until the standard's table replaces it.
+- Five mutants survive, each equivalent at the ports: a START-with-STOP term in the score unit that the register bank
+  makes redundant (START is dropped when STOP is set in the same write); an extra read of the idle capture SRAM that
+  changes no contents and reaches no output outside BIST; the phase unit's re-arm, which the capture position always
+  renews before the pair is seen; the register bank's acknowledge reset, which differs only for one `clk` cycle after
+  the core reset while no request can be up; and the midamble unit's busy term, since captures come over 400,000
+  cycles apart against its 4,105.
+- The ECO after routing can only resize and add hold buffers on a routed database: buffering fails there
+  (RSZ-0075), and rerouted nets are guided without the existing wires (R09). Setup is therefore closed before
+  detailed routing and only trimmed after it.
+- The SRAM's Liberty has no access energy, so the measured power leaves out the SRAM accesses (0.025 mW for all six).
+- `make signoff` ran on the build cache, whose stages are keyed by content to the commit; it has not yet been run from
+  an empty build folder.
+- The bench takes about 41 s, over design.json's 40 s, which slows gatesim and mutants.
