@@ -25,8 +25,8 @@ It is one flat hard macro in IHP SG13G2 with six RM_IHPSG13_1P_512x64_c2_bm_bist
 | pass-through latency | exactly two cycles | 2 cycles | R10, 66f98c3 |
 | planned size | about 30,000 cells | 31,238 logic cells (33,146 synthesized, 44,639 placed with scan, tree and repair) | R01, R10 |
 | starting utilization | 53% | 53.0% after the scan swap; 58.4% final with macros | R04, R10 |
-| setup, slow corner, OCV, modes func and shift | met | +0.121 (func, slow) ns worst | R10, 66f98c3 |
-| hold, every corner, modes func and shift | met | +0.066 (func and shift, fast) ns worst | R10, 66f98c3 |
+| setup, slow corner, OCV, modes func and shift | met | +0.121 ns worst (func, slow) | R10, 66f98c3 |
+| hold, every corner, modes func and shift | met | +0.066 ns worst (func and shift, fast) | R10, 66f98c3 |
 | clock uncertainty 250 / 400 / 50 ps | in the SDC | passes the sdc check | R10, 66f98c3 |
 | port budgets (3.3, 3.7 and 8.1 ns) | in the SDC | passes the sdc check | R10, 66f98c3 |
 | scan chains balanced | within 10% | 8 chains of 697 or 698 flops, shifted through on the final netlist | R10, 66f98c3 |
