@@ -2,9 +2,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# Every layout stage runs on one pinned thread count, the one that runs/signoff.csv was made with, since
+# placement and routing results depend on it. NUM_CORES sets only the jobs of the sign-off command and the
+# simulations.
 NUM_CORES ?= 4
+FLOW_THREADS = 8
 BUILD ?= build/flow
-OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 include flow/config.mk
 
@@ -28,7 +32,10 @@ export FLOW_SCRIPTS = $(CURDIR)/flow
 # inputs, the settings it reads and the key of the stage before, so file dates never matter.
 stage_key = $(shell { printf '%s\n' '$(2)'; cat $(1); } | sha256sum | cut -c1-16)
 
-SYNTH_KEY := $(call stage_key,$(VERILOG_FILES) $(SDC_FILE) flow/config.mk,$(VERILOG_FILES) $(shell yosys -V))
+# The constraints source the sign-off command's clock helper, so its content is keyed with them.
+SDC_HELPER = /opt/signoff/sdc.tcl
+SYNTH_KEY := $(call stage_key,$(VERILOG_FILES) $(SDC_FILE) $(SDC_HELPER) flow/config.mk,$(VERILOG_FILES) $(shell yosys -V) \
+  threads=$(FLOW_THREADS))
 FLOORPLAN_KEY := $(call stage_key,flow/floorplan.tcl flow/scan.tcl $(SDC_FILE),$(SYNTH_KEY) \
   $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY) $(shell openroad -version))
 PDN_KEY := $(call stage_key,flow/pdn.tcl,$(FLOORPLAN_KEY))
@@ -56,7 +63,7 @@ $(call stamp,synth,$(SYNTH_KEY)): | $(STAMPS)
 	test -f $(SDC_FILE)
 	rm -rf $(BUILD)/orfs $(STAMPS)/synth.*
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
-	  NUM_CORES=$(NUM_CORES) synth
+	  NUM_CORES=$(FLOW_THREADS) synth
 	cp $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	cp $(BUILD)/orfs/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.log $(BUILD)/synth.log
@@ -139,11 +146,14 @@ PYTHON_EXE ?= python3
 # check runs even when an earlier one fails, and any failure fails the target. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
 .PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
+# The own checks are called through OWN_MAKE, not $(MAKE), because make runs any recipe line that names
+# $(MAKE) even under -n: 'make -n signoff' prints this recipe and builds nothing.
 FINAL_CHECKS = build/checks/final
+OWN_MAKE = $(MAKE)
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(OWN_MAKE) -k own-checks || status=1; \
 	exit $$status
 
 own-checks: own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2

@@ -10,9 +10,8 @@ GDS_FILES = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(
 # The SRAM's LEF names bit-cell kit cells that its GDS leaves empty.
 SRAM_EMPTY_CELLS = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# Detailed routing runs on a pinned thread count, so its result does not depend on the machine.
-BACKEND_THREADS = 8
-BACKEND_OPENROAD = openroad -no_init -exit -threads $(BACKEND_THREADS)
+# The back end runs on the flow's pinned thread count, so its result does not depend on the machine.
+BACKEND_OPENROAD = $(OPENROAD)
 
 .PHONY: cts route eco finish
 
