@@ -34,7 +34,7 @@ stage_key = $(shell { printf '%s\n' '$(2)'; cat $(1); } | sha256sum | cut -c1-16
 
 # The constraints source the sign-off command's clock helper, so its content is keyed with them.
 SDC_HELPER = /opt/signoff/sdc.tcl
-SYNTH_KEY := $(call stage_key,$(VERILOG_FILES) $(SDC_FILE) $(SDC_HELPER) flow/config.mk,$(VERILOG_FILES) $(shell yosys -V) \
+SYNTH_KEY := $(call stage_key,$(VERILOG_FILES) $(SDC_FILE) $(SDC_HELPER) flow/config.mk,$(patsubst $(CURDIR)/%,%,$(VERILOG_FILES)) $(shell yosys -V) \
   threads=$(FLOW_THREADS))
 FLOORPLAN_KEY := $(call stage_key,flow/floorplan.tcl flow/scan.tcl $(SDC_FILE),$(SYNTH_KEY) \
   $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY) $(shell openroad -version))
