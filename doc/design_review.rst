@@ -39,8 +39,10 @@ covers it. Bench runs are named by their ``+test`` value.
      - ``aclk`` from the outside divider trails ``clk`` by a few hundred ps, so the crossings were signed off for a
        skew the chip cannot give.
      - serious
-     - ``aclk`` source latency 0 to 1.0 ns in the functional SDC and in the SDC of the timing views, stated as a
-       chip requirement in the integration notes.
+     - The ``aclk`` arrival window of 0 to 1.0 ns after ``clk`` is stated as a chip requirement in the integration
+       notes. The functional SDC takes it as inter-clock uncertainty on the crossings alone (1.0 ns more setup from
+       ``aclk`` to ``clk``, 1.0 ns more hold from ``clk`` to ``aclk``). These paths are internal, so the timing views
+       carry no trace of it.
      - Sign-off timing in ``func`` at both corners; Olingo-CSE integration notes.
    * - R5
      - An AXI reset alone cleared slave flops that the bank sampled mid-handshake, a core reset after an accepted
@@ -116,7 +118,7 @@ covers it. Bench runs are named by their ``+test`` value.
      - serious
      - The main tap is the chosen midamble's tap at shift 0 and the detected phase, the delay and phase of the
        DwPTS sum; the largest tap only chooses the midamble.
-     - Bench ``multipath``; the model.
+     - Bench run ``midamble`` (case ``multipath``); the model.
    * - R18
      - A core reset cleared an AXI ready output asynchronously a few ns before an ``aclk`` edge; the master, with up
        to 8.1 ns of output delay, still sampled it high and waited for a response that never came.

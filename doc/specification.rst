@@ -255,7 +255,8 @@ Clocks and resets
 clock unit divides it from ``clk`` outside the block, with its rising edges aligned to every second ``clk`` edge. The
 two clocks are synchronous. Every transfer between them is register to register and timed as a single-cycle path at
 ``clk``, with no synchronizer. Because the divider is outside the block, ``aclk`` may arrive at its pin up to 1.0 ns
-after ``clk``, so the constraints give ``aclk`` a source latency of 0 to 1.0 ns.
+after ``clk``. The constraints take that window as 1.0 ns more setup uncertainty from ``aclk`` to ``clk`` and 1.0 ns
+more hold uncertainty from ``clk`` to ``aclk``. A source latency would also be charged to every AXI port path.
 
 Only the AXI slave runs on ``aclk``. Its ports touch only ``aclk`` flops. The register bank, and everything else but
 the pass-through, runs on ``clk``. The pass-through also runs on ``clk`` and has no reset.
@@ -326,6 +327,16 @@ signal pins on one long edge (Metal2) and its supplies on Metal4, so only two fi
 Pins: ``rx_*`` and ``jd_in_*`` west; ``jd_out_*`` east; AXI, ``irq``, ``subframe_strobe``, clocks and resets north;
 BIST and scan south.
 
+The east strip south of the corridor, about 395 x 585 um beside S1 and S3, is left sparse. In R10 its cells cover 7%
+of it (BIST readback mux, BIST and port buffers, hold buffers on the score SRAMs' BIST inputs), against 56% in the
+logic band and 47% in the strip north of the corridor. We keep it so because no unit's data flow belongs there. The
+band's units read the capture SRAMs on the north row or the segment file, and the long wiring in the band is the
+lanes' and the file's, which must stay beside the file to keep its port nets under 400 um. Any of them moved south
+would cross the pass-through corridor and add the corridor and the strip's height to its nets. The registers, the
+AXI slave and the midamble unit read the capture SRAMs and the AXI pins, both north. The score logic that works on
+the score SRAMs already sits in the channel at their pins. The band's density did not limit the layout: R10 routed
+with no global-route overflow and met setup by 0.121 ns. Using the area would need a new floorplan and its own run.
+
 Power grid
 ----------
 
@@ -351,7 +362,7 @@ lane                window to stage 1 and stage 1 to the file, one cycle each
 BIST                input to SRAM pin 4.2 ns less setup, dout register to readback register one cycle over up to
                     2.4 mm, readback register to port 4.2 ns less clock-to-output
 AXI                 8.1 ns of the 16.276 ns period each way, port to ``aclk`` flop only; ``aclk`` to ``clk`` and back
-                    register to register in one ``clk`` cycle, with the 0 to 1.0 ns source latency
+                    register to register in one ``clk`` cycle, with the 0 to 1.0 ns arrival window taken as uncertainty
 =================== ================================================================================================
 
 Placed timing with scan flops, clock gates, OCV and uncertainty must be within 5% of the period (0.41 ns) before
