@@ -20,7 +20,7 @@ port                                     dir   edge   function
 ``jd_in_data[127:0]``                    in    west   joint-detector soft symbols
 ``jd_in_valid``, ``jd_in_side[1:0]``     in    west   their valid and sideband bits
 ``jd_out_data[127:0]``                   out   east   ``jd_in_data`` two cycles later
-``jd_out_valid``, ``jd_out_side``        out   east   ``jd_in_valid`` and ``jd_in_side`` two cycles later
+``jd_out_valid``, ``jd_out_side[1:0]``   out   east   ``jd_in_valid`` and ``jd_in_side`` two cycles later
 ``s_axi_*``                              both  north  AXI4-Lite slave, 12-bit address, 32-bit data, on ``aclk``
 ``irq``                                  out   north  interrupt, active high, level
 ``subframe_strobe``                      out   north  one-cycle pulse at the detected SYNC_DL end, in tracking
