@@ -107,6 +107,7 @@ clean-flow:
 # BACK END
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/records.mk
 
 # OWN CHECKS
 xcheck: synth
