@@ -17,6 +17,7 @@ R07   50a9d64    GDS, sign-off without decks -0.302    -0.30     -0.283    0    
 R08   4ce2bf6    GDS after ECO, same checks  -1.383    -1.50     +0.072    0         0          44618 0.762
 R09   be07e52    GDS after ECO, flow's own   -4.040    -11.80    +0.051    0         0          --    --
 R10   66f98c3    whole sign-off: PASS        +0.121    0.00      +0.066    0         0          44639 0.763
+R11   7324bca    clean rebuild: PASS         +0.121    0.00      +0.066    0         0          44639 0.763
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -38,7 +39,10 @@ Records:
 * ``r08-eco.rst``: rail via stacks, corner extraction and the ECO stage after routing.
 * ``r09-no-single-buffers.rst``: repair without single-strength buffers, a failed run, reverted.
 * ``r10-full-signoff.rst``: the first whole sign-off run, SIGNOFF PASS, and RTL freeze.
-* ``signoff.csv``: the figures of R10's run, written by ``signoff run --record``.
+* ``r11-clean-rebuild.rst``: ``make signoff`` from a fresh clone and an empty build folder, SIGNOFF PASS in 54
+  minutes and identical to R10, with the timing, clock-tree and global-route records of the signed-off layout.
+* ``r11-placed.png``: R11's placement with its fences.
+* ``signoff.csv``: the figures of R10's run, written by ``signoff run --record`` and written again unchanged by R11.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.
 
 RTL freeze
