@@ -143,9 +143,9 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 PYTHON_EXE ?= python3
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks on the same layout. Every
-# check runs even when an earlier one fails, and any failure fails the target. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# The whole sign-off run on the final layout and its views, then the project's own checks on the same
+# layout and views. Every check runs even when an earlier one fails, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv; --release also plants the faults that need the layout.
 .PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
 # The own checks are called through OWN_MAKE, not $(MAKE), because make runs any recipe line that names
 # $(MAKE) even under -n: 'make -n signoff' prints this recipe and builds nothing.
@@ -153,8 +153,9 @@ FINAL_CHECKS = build/checks/final
 OWN_MAKE = $(MAKE)
 signoff: finish
 	status=0; \
+	$(OWN_MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(OWN_MAKE) -k own-checks || status=1; \
+	$(OWN_MAKE) -k own-checks check-views || status=1; \
 	exit $$status
 
 own-checks: own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2

@@ -13,7 +13,7 @@ VIEWS_KEY := $(call stage_key,flow/views.tcl flow/views_corner.tcl $(VIEWS_SDC) 
 $(if $(wildcard $(STAMPS)/views.*),$(if $(filter-out $(wildcard $(VIEW_FILES)),$(VIEW_FILES))$(shell \
   cmp -s $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds || echo changed),$(shell rm -f $(STAMPS)/views.*)))
 
-.PHONY: views
+.PHONY: views check-views
 
 views: $(call stamp,views,$(VIEWS_KEY))
 
@@ -27,4 +27,14 @@ $(call stamp,views,$(VIEWS_KEY)): $(call stamp,finish,$(FINISH_KEY))
 	  $(OPENROAD) -log $(BUILD)/views_fast.log flow/views_corner.tcl
 	$(VIEWS_ENV) $(OPENROAD) -log $(BUILD)/views.log flow/views.tcl
 	for view in $(VIEW_FILES); do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
+	$(CHECK_VIEWS)
 	touch $@
+
+# CHECKS OF THE VIEWS
+# The views against each other and against the layout. The target has no prerequisite, so it never starts a build
+# and judges whatever the folder holds.
+CHECK_VIEWS_WORK ?= build/checks/views
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py $(VIEWS) --work $(CHECK_VIEWS_WORK)
+
+check-views:
+	$(CHECK_VIEWS)

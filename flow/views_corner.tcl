@@ -47,3 +47,22 @@ close $stream
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The database's supply ports come out of write_timing_model as plain input pins. They are taken out again, so the
+# view has the netlist's ports and the supplies stay with the abstract.
+set lib $views/${design}_$corner.lib
+set stream [open $lib]
+set text [read $stream]
+close $stream
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    set supply [$term getName]
+    regsub "\n *pin\\(\"$supply\"\\) \\{\[^\{\}\]*\\}" $text "" text
+    if {[string first "pin(\"$supply\")" $text] >= 0} {
+      error "supply $supply is still a pin of $lib"
+    }
+  }
+}
+set stream [open $lib w]
+puts -nonewline $stream $text
+close $stream
