@@ -2,7 +2,8 @@ The project's own checks
 ========================
 
 Each check covers a target that the sign-off command does not measure, and each was run once on a bad input to see
-it fail. The bad inputs were made in scratch folders and are not kept.
+it fail. One bad input of each check is kept as a fault of the sign-off configuration (a script or patch under
+``tests/faults/``), and the release run plants it in a copy of the project and build and sees the check fail on it.
 
 ======================== ================================================ ==============================================
 check                    what it holds                                    seen to fail on
@@ -24,6 +25,12 @@ check                    what it holds                                    seen t
                                                                           the hierarchy; an unreadable GDS
 ``make sim-lanes3``      the workload at three lanes passes and reports   a log reporting four lanes
                          three lanes
+``check_views.py``       the views against the GDS (outline, pins on      a LEF pin moved 2 um; Metal3 obstructions
+                         labelled shapes, supplies, obstructions, no      removed; ``irq`` on the south edge; ``irq``
+                         TopMetal2), pin sides, port names of LEF,        renamed in a Liberty view; a port renamed in
+                         netlist and Liberty, view SDC and SPEF on the    the SDC; a net dropped from a SPEF; setup arcs
+                         view netlist, Liberty against netlist and SPEF   scaled by 1.5; a cell emptied in the GDS; a
+                         port by port, cell layouts in the GDS            missing file; a truncated SPEF
 ======================== ================================================ ==============================================
 
 The floorplan check runs in CI on every landing, and so do the four-state and the scan shift simulations, on the
@@ -35,3 +42,63 @@ and no TopMetal2 shape. On R10, the layout signed off, all five passed again (31
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed. Sign-off's own check holds clock pins
 to 150 ps at the typical corner.
+
+Faults in the sign-off run
+--------------------------
+
+============================= =================== ================================== ==================================
+fault                         check               bad input                          printed
+============================= =================== ================================== ==================================
+``own_floorplan_c0_flipped``  check_floorplan.py  C0 turned to MX in ``place.odb``,  ``FAIL C0 orientation``
+                                                  its outline left in place
+``own_xcheck_irq_no_reset``   xcheck.py           the ``irq`` flop of ``6_final.v``  ``irq was X or Z``
+                                                  with RESET_B tied high and D from
+                                                  its own Q
+``own_scan_shift_scd_tied``   scan_shift.py       SCD of the middle flop of chain 3  ``chain 3 loses or flips bits``
+                                                  moved to a tie-low net in
+                                                  ``6_final.odb``
+``own_file_ports_unrouted``   file_port_nets.tcl  the port net ``timing_phase``      ``file port nets have no routing``
+                                                  without its wire in
+                                                  ``6_final.odb``
+``own_file_ports_long_wire``  file_port_nets.tcl  ``timing_phase`` rerouted as one   ``over 400 um (timing_phase)``
+                                                  600 um run of Metal3
+``own_tm2_wide_lines``        tm2_check.py        two TopMetal2 lines 10 um wide and ``1 TM2.bR violations``
+                                                  100 um long, 4 um apart, in
+                                                  ``6_final.gds``
+``own_lanes3_four_lanes``     make sim-lanes3     the bench prints a fixed four in   ``FIGURE lanes 4``
+                                                  its lanes figure
+``views_pin_shift``           check_views.py      ``rx_i[0]`` moved 2 um north in    ``off the drawn metal``
+                                                  the LEF
+``views_obs_layer``           check_views.py      Metal3 obstructions removed        ``FAIL abstract obstructions``
+``views_pin_side``            check_views.py      ``irq`` moved to the south edge    ``irq on south``
+``views_liberty_pin``         check_views.py      ``irq`` renamed in the slow        ``None in the slow Liberty``
+                                                  Liberty view
+``views_sdc_port``            check_views.py      a port renamed in the view SDC     ``port 'rx_x[0]' not found``
+``views_spef_net``            check_views.py      one net dropped from the slow SPEF ``FAIL slow SPEF``
+``views_arc_scale``           check_views.py      ``rx_i`` setup arcs times 1.5 in   ``FAIL timing slow rx``
+                                                  the slow Liberty view
+``views_gds_cell``            check_views.py      ``sg13g2_buf_4`` emptied in the    ``has an empty layout``
+                                                  GDS
+============================= =================== ================================== ==================================
+
+The faults call each script with the arguments of its ``own-*`` target, not through make, because those targets
+depend on ``finish``, whose stamps look stale in a copied build and would start the layout again. The floorplan fault
+therefore sets the four flow settings that the check reads (``CORE_UTILIZATION``, ``SCAN_CHAINS``,
+``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``) on its command line, and must be changed with the Makefile. Every
+fault but the lanes one reads the layout, so it is marked ``release = true`` and lists the built files it reads under
+``needs``, because the build is over 3 GB and its copies hold only those. The lanes fault patches the bench and runs
+in every whole run.
+
+A combiner placed 600 um from the file, as tried before, cannot be planted by moving the cell in the routed database,
+since the check measures the routing. The long-wire fault stands in for it.
+
+The views faults damage a copy of ``build/views`` and run ``make check-views``, which builds nothing. Each was
+first seen to fail on R10's views, regenerated by hand, with the clean copy passing all 28 items.
+
+We ran the first seven faults on R10's build. ``signoff run --only faults --release`` is refused (``SIGNOFF ERROR: a release
+runs every check: drop --only``), so the faults were first run with ``--only faults`` in a scratch copy of the
+project whose configuration had ``release = true`` taken out, and caught all seven in 155 s. The whole release run
+(``signoff run signoff/olingo_cse.toml --release -j 2``) then gave ``SIGNOFF PASS`` with 31 checks passed in 45 min,
+and its faults check caught all seven in 137 s. In both runs each command passed on a clean copy and failed on its
+fault with the message in the table. R10's databases, netlist and GDS were compared with copies taken beforehand
+and had not changed.

@@ -57,3 +57,140 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "In test mode the reset synchronizers are bypassed, so the tester drives both resets straight to their flops as inputs timed on clk."
+
+# FAULTS
+# Each own check is called with the arguments of its own-* target, not through make, because those targets
+# depend on finish, whose stamps look stale in a copied build and would start the layout again.
+
+# floor plan
+# The check reads the flow's settings from the environment, so they are given here as the Makefile sets them.
+[[fault]]
+name = "own_floorplan_c0_flipped"
+build = "openroad -python -no_init -exit tests/faults/own_floorplan_c0_flipped.py"
+command = "CORE_UTILIZATION=53 SCAN_CHAINS=8 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -python -no_init -exit scripts/check_floorplan.py build/flow/place.odb"
+says = "FAIL C0 orientation"
+needs = ["build/flow/place.odb", "build/flow/floorplan.odb"]
+release = true
+
+# four-state reset
+[[fault]]
+name = "own_xcheck_irq_no_reset"
+build = "python3 tests/faults/own_xcheck_irq_no_reset.py"
+command = "python3 scripts/xcheck.py build/flow/6_final.v --work build/checks/final/xcheck"
+says = "irq was X or Z"
+needs = ["build/flow/6_final.v"]
+release = true
+
+# scan shift
+[[fault]]
+name = "own_scan_shift_scd_tied"
+build = "openroad -python -no_init -exit tests/faults/own_scan_shift_scd_tied.py"
+command = "python3 scripts/scan_shift.py build/flow/6_final.odb --report build/flow/scan_chains.txt --work build/checks/final/scan_shift"
+says = "chain 3 loses or flips bits"
+needs = ["build/flow/6_final.odb", "build/flow/scan_chains.txt"]
+release = true
+
+# segment file ports
+[[fault]]
+name = "own_file_ports_unrouted"
+build = "openroad -python -no_init -exit tests/faults/own_file_ports_unrouted.py"
+command = "ODB_FILE=build/flow/6_final.odb openroad -no_init -exit scripts/file_port_nets.tcl"
+says = "file port nets have no routing, first timing_phase"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name = "own_file_ports_long_wire"
+build = "openroad -python -no_init -exit tests/faults/own_file_ports_long_wire.py"
+command = "ODB_FILE=build/flow/6_final.odb openroad -no_init -exit scripts/file_port_nets.tcl"
+says = "longest file port net 600.0 um is over 400 um (timing_phase)"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+# TopMetal2
+[[fault]]
+name = "own_tm2_wide_lines"
+build = "$PYTHON_EXE tests/faults/own_tm2_wide_lines.py"
+command = "$PYTHON_EXE scripts/tm2_check.py build/flow/6_final.gds"
+says = "TM2 FAIL: 1 TM2.bR violations"
+needs = ["build/flow/6_final.gds"]
+release = true
+
+# three lanes
+[[fault]]
+name = "own_lanes3_four_lanes"
+patch = "tests/faults/own_lanes3_four_lanes.patch"
+command = "make sim-lanes3"
+says = "FIGURE lanes 4"
+
+# HAND-OFF VIEWS
+# Each fault damages the views in build/views, and make check-views (which builds nothing) must fail on it.
+
+# abstract against layout
+[[fault]]
+name = "views_pin_shift"
+build = "python3 tests/faults/views_pin_shift.py"
+command = "make check-views"
+says = "rx_i[0] on Metal3 off the drawn metal"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
+
+[[fault]]
+name = "views_obs_layer"
+build = "python3 tests/faults/views_obs_layer.py"
+command = "make check-views"
+says = "FAIL abstract obstructions"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
+
+# pin sides
+[[fault]]
+name = "views_pin_side"
+build = "python3 tests/faults/views_pin_side.py"
+command = "make check-views"
+says = "irq on south, specification north"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
+
+# names, constraints and parasitics
+[[fault]]
+name = "views_liberty_pin"
+build = "python3 tests/faults/views_liberty_pin.py"
+command = "make check-views"
+says = "irq output in the LEF, None in the slow Liberty"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
+
+[[fault]]
+name = "views_sdc_port"
+build = "python3 tests/faults/views_sdc_port.py"
+command = "make check-views"
+says = "port 'rx_x[0]' not found"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
+
+[[fault]]
+name = "views_spef_net"
+build = "python3 tests/faults/views_spef_net.py"
+command = "make check-views"
+says = "FAIL slow SPEF on the view netlist"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
+
+# timing model against the layout
+[[fault]]
+name = "views_arc_scale"
+build = "python3 tests/faults/views_arc_scale.py"
+command = "make check-views"
+says = "FAIL timing slow rx"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
+
+# GDS cells
+[[fault]]
+name = "views_gds_cell"
+build = "$PYTHON_EXE tests/faults/views_gds_cell.py"
+command = "make check-views"
+says = "sg13g2_buf_4 has an empty layout"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
