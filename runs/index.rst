@@ -18,6 +18,7 @@ R08   4ce2bf6    GDS after ECO, same checks  -1.383    -1.50     +0.072    0    
 R09   be07e52    GDS after ECO, flow's own   -4.040    -11.80    +0.051    0         0          --    --
 R10   66f98c3    whole sign-off: PASS        +0.121    0.00      +0.066    0         0          44639 0.763
 R11   7324bca    clean rebuild: PASS         +0.121    0.00      +0.066    0         0          44639 0.763
+R12   4e9549f    release run: PASS           +0.121    0.00      +0.066    0         0          44639 0.763
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -42,6 +43,9 @@ Records:
 * ``r11-clean-rebuild.rst``: ``make signoff`` from a fresh clone and an empty build folder, SIGNOFF PASS in 54
   minutes and identical to R10, with the timing, clock-tree and global-route records of the signed-off layout.
 * ``r11-placed.png``: R11's placement with its fences.
+* ``r12-release.rst``: release 1.0, ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone, SIGNOFF PASS with all
+  fifteen faults caught, the views checked.
+* ``r12-routed.png``: the routed layout of R10 to R12, which are one layout.
 * ``signoff.csv``: the figures of R10's run, written by ``signoff run --record`` and written again unchanged by R11.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.
 

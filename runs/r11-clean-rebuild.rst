@@ -169,4 +169,4 @@ Pictures
 --------
 
 ``r11-placed.png`` shows the placement with its eleven fences (``make records-place``, reduced to 64 colours). The
-finish stage's picture of the routed layout is byte for byte R10's, ``r10-routed.png``.
+finish stage's picture of the routed layout is byte for byte R10's (committed as ``r12-routed.png``, R12 being the same layout).
