@@ -1,22 +1,5 @@
 set corner $::env(RECORD_CORNER)
-set libraries $::env(RECORD_LIBS)
-foreach file [list $::env(ODB_FILE) $::env(SPEF_FILE) $::env(RECORD_SDC) {*}$libraries] {
-  if {![file isfile $file] || [file size $file] == 0} {
-    error "$file is missing or empty"
-  }
-}
-
-# DESIGN
-read_db $::env(ODB_FILE)
-foreach library $libraries {
-  read_liberty $library
-}
-read_spef $::env(SPEF_FILE)
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(RECORD_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] record_session.tcl]
 
 # REGISTER CLOCK PINS
 # Every register of this library takes its clock on the rising edge at its pin. A pin reached only

@@ -2,26 +2,7 @@ set mode $::env(RECORD_MODE)
 set corner $::env(RECORD_CORNER)
 set details [expr {$mode eq "func" && $corner eq "slow"}]
 set name [expr {[info exists ::env(RECORD_NAME)] ? $::env(RECORD_NAME) : "${mode}_$corner"}]
-set libraries $::env(RECORD_LIBS)
-foreach file [list $::env(ODB_FILE) $::env(SPEF_FILE) $::env(RECORD_SDC) {*}$libraries] {
-  if {![file isfile $file] || [file size $file] == 0} {
-    error "$file is missing or empty"
-  }
-}
-
-# DESIGN
-read_db $::env(ODB_FILE)
-foreach library $libraries {
-  read_liberty $library
-}
-read_spef $::env(SPEF_FILE)
-
-# CONSTRAINTS
-# Read after the parasitics, as at the finish stage, so that the port budgets count from the extracted
-# clock arrivals.
-set ::clock_tree_built 1
-read_sdc $::env(RECORD_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] record_session.tcl]
 
 # The path group that report_checks would print for a path end
 proc group_name {end} {
