@@ -16,7 +16,7 @@ the slow corner.
 **Release 1.0 is signed off.** Run R12, a fresh clone of commit 4e9549f built into an empty build folder with
 `make signoff SIGNOFF_ARGS=--release`, gave SIGNOFF PASS with the release bars (31 checks passed, 15 of 15 faults caught), every own check
 passed on the same layout, and the hand-off views passed `make check-views`. `signoff/pending` is empty. Every figure
-below is R12's and comes from that commit. R12's layout is byte for byte that of R10 and R11 (run records R11, R12).
+below is R12's and comes from that commit. R12's layout is that of R10 and R11, with the same final DEF, netlist and SPEF byte for byte (run records R11, R12).
 
 ## Targets and results
 
