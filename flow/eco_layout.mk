@@ -13,7 +13,8 @@ ECO_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 .PHONY: eco-start eco-synth eco-layout eco-views eco-checks eco-own-checks
 
-ECO_SYNTH_KEY := $(call stage_key,$(SDC_FILE) $(SDC_HELPER) flow/config.mk,$(ECO_SRC_KEY) $(shell yosys -V) \
+# Synthesis follows the RTL and its patch alone, not the bench's.
+ECO_SYNTH_KEY := $(call stage_key,$(VERILOG_FILES) eco/rtl.patch $(SDC_FILE) $(SDC_HELPER) flow/config.mk,$(shell yosys -V) \
   threads=$(FLOW_THREADS))
 ECO_LAYOUT_KEY := $(call stage_key,$(ECO_SCRIPTS) $(ECO_CHECKSUM) $(GDS_FILES) $(PLATFORM_DIR)/sg13g2.lyt \
   $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/rcx_patterns.rules,$(FINISH_KEY))

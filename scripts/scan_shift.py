@@ -37,7 +37,18 @@ parser.add_argument("netlist", nargs="?", default="build/flow/place.odb",
 parser.add_argument("--report", help="the flow's chain report (default: scan_chains.txt beside the netlist)")
 parser.add_argument("--work", default="build/checks/scan_shift")
 parser.add_argument("--timeout", type=int, default=1200)
+parser.add_argument("--used-spare", action="append", default=[], metavar="NAME=REASON",
+                    help="a spare flop that an ECO has made a functional register outside the chains")
 args = parser.parse_args()
+
+used_spares = {}
+for entry in args.used_spare:
+    name, _, reason = entry.partition("=")
+    if not name.strip() or not reason.strip():
+        fail(f"--used-spare {entry} lacks a name or a reason")
+    if name.strip() in used_spares:
+        fail(f"--used-spare names {name.strip()} twice")
+    used_spares[name.strip()] = reason.strip()
 
 # INPUTS
 pdk = os.environ.get("PDK_ROOT")
@@ -99,8 +110,26 @@ for name in plain_flops:
         spare_flops.append(name)
 plain_flops = [name for name in plain_flops if name not in spare_flops]
 print(f"spare flops with tied inputs, outside the chains: {len(spare_flops)}")
+
+# USED SPARE FLOPS
+# A spare flop that an ECO has made a functional register is accepted by name only, and only once it is wired.
+masters = {name.removeprefix("\\"): master for master, name in instances}
+for name in used_spares:
+    if name not in masters:
+        fail(f"used spare {name} is not in the netlist")
+    if not re.fullmatch(r"spare_\d+_\d+", name):
+        fail(f"used spare {name} is not a spare cell")
+    if masters[name] not in flop_cells - scan_cells:
+        fail(f"used spare {name} is a {masters[name]}, not a non-scan flop")
+plain_flops = [name for name in plain_flops if name not in used_spares]
 if plain_flops:
     fail(f"{len(plain_flops)} flops are not scan flops, first {plain_flops[0]}")
+for name, reason in used_spares.items():
+    if name in spare_flops:
+        fail(f"used spare {name} still has every input on a spare tie net")
+    pins = re.findall(r"\.(\w+)\(([^)]*)\)", connections[name])
+    print(f"used spare {name} ({masters[name]}), a functional register outside the chains: {reason}")
+    print("  " + ", ".join(f"{pin} {net.strip()}" for pin, net in pins if pin in ("D", "CLK", "RESET_B", "SET_B")))
 
 # FLOW REPORT
 report = Path(args.report) if args.report else source.parent / "scan_chains.txt"

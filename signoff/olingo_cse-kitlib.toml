@@ -5,6 +5,15 @@ include = ["signoff/olingo_cse.limits.toml", "signoff/olingo_cse.common.toml"]
 name = "olingo_cse-kitlib"
 design = "design.json"
 
+# The flow's build folder, which -D flow=FOLDER points at another build
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
 # CORNERS
 [[corner]]
 name = "slow_1p08V_125C"

@@ -1,16 +1,8 @@
-# The part of the sign-off configuration that both library variants share: files, modes, macros, allowances,
-# scan and reset entries. Each variant's own file includes it with the locked limits.
+# The part of the sign-off configuration that every configuration shares: modes, macros, allowances, scan and
+# reset entries. The files are each configuration's own, release 1.1's layout or the ECO's. Each configuration
+# includes it with the locked limits.
 
 related_clocks = [["clk", "aclk"]]
-
-# The flow's build folder, which -D flow=FOLDER points at another build
-[vars]
-flow = "build/flow"
-
-[files]
-synth = "$flow/1_synth.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]

@@ -3,6 +3,15 @@
 include = ["signoff/olingo_cse.limits.toml", "signoff/olingo_cse.common.toml"]
 design = "design.json"
 
+# The flow's build folder, which -D flow=FOLDER points at another build
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
 # FAULTS
 # Each own check is called with the arguments of its own-* target, not through make, because those targets
 # depend on finish, whose stamps look stale in a copied build and would start the layout again.
