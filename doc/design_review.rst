@@ -3,9 +3,9 @@ Olingo-CSE design review
 
 The plan was reviewed against the requirements before design work started, by working concrete cases through it:
 ordinary operation, limits and mode changes, the timing budgets, and the kit's views. A second review later added
-R17 to R19, and the plan of release 1.1 added R20 to R23. Each row gives the failing case, its severity, the fix that
-the plan took, and the test or run that covers it. Bench runs are named by their ``+test`` value. Layout runs are
-written "run R19" and the like, so that they are not taken for rows.
+R17 to R19, the plan of release 1.1 added R20 to R23, and the plan of release 1.2 added R24 to R27. Each row gives
+the failing case, its severity, the fix that the plan took, and the test or run that covers it. Bench runs are
+named by their ``+test`` value. Layout runs are written "run R19" and the like, so that they are not taken for rows.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ written "run R19" and the like, so that they are not taken for rows.
      - The main tap is the chosen midamble's tap at shift 0 and the detected phase, the delay and phase of the
        DwPTS sum; the largest tap only chooses the midamble.
      - Bench run ``midamble`` (case ``multipath``); the model.
-   * - R19
+   * - R18
      - A core reset cleared an AXI ready output asynchronously a few ns before an ``aclk`` edge; the master, with up
        to 8.1 ns of output delay, still sampled it high and waited for a response that never came.
      - serious
@@ -164,6 +164,53 @@ written "run R19" and the like, so that they are not taken for rows.
      - serious
      - The reset bypass entry covers shift and capture.
      - Sign-off's crossings check in ``capture``, run R19 (no unlisted crossing).
+   * - R24
+     - The hold register's clock pin joins the strobe flop's clock net, and its reset term joins the core reset. The
+       flow's timing ECO tears out every wire of a net that it touches and routes the net again on Metal2 to
+       Metal5. Release 1.1's Metal2 and Metal3 are well used, so long clock and reset branches run partly on
+       Metal4, which changes Metal4 and Via3, whose masks must stay. The router also moves neighbouring nets, and
+       the flow's fill and diode steps add cells.
+     - serious
+     - Every touched net keeps its release 1.1 wiring, less any stub to a pin that leaves it, which is trimmed
+       back to its branch point. Only the new branches are routed, each from a Metal2 or Metal3 shape of its net,
+       in a scratch session read from the DEF with every other net held as special wiring, and then spliced into
+       the database. No fill or diode step runs, so an antenna error on a new branch must be mended in metal (a
+       Metal3 jumper).
+     - Sign-off's frozen check against release 1.1's final database, with ``base_layers`` kept and changes allowed
+       only on Metal1 to Metal3 with Via1 and Via2, and the goals ``cells_added``, ``cells_removed``,
+       ``cells_moved`` and ``cells_resized`` at 0, in the release 1.2 run.
+   * - R25
+     - Sign-off's frozen check compares the ECO with whatever release 1.1 ``make`` has rebuilt. A new tool version
+       changes a stage key, ``make`` lays release 1.1 out again, perhaps differently, and the ECO passes against
+       that layout while its base layers no longer match the masks of release 1.1.
+     - serious
+     - The repository holds a checksum of release 1.1's final DEF from run R19, its date line left out, and the
+       ECO stage stops before any change when the rebuilt DEF gives another.
+     - The ECO stage's start check against the committed checksum, seen to fail on a changed DEF by the fault
+       ``eco_start_changed_def``, in the release 1.2 run.
+   * - R26
+     - The strobe flop's leaf clock net can already hold eight sinks, and the spare flops sit on fixed sites away
+       from it. The hold register's clock pin as a ninth sink breaks the fanout limit of 8, and a long Metal2 or
+       Metal3 branch can break the 0.15 ns slew limit on clock pins, while no buffer may be added or resized. The
+       core reset net has the same limits.
+     - serious
+     - The spares and their taps are chosen together, by query, before any routing. Each tap is a net with room
+       under the fanout limit, the clock pin on the strobe flop's own leaf net and the reset term on a net of the
+       core reset's buffer tree. Fanout and clock slew of every new branch are checked from the placement, and
+       hold from the hold register to the strobe flop is timed at the fast corner with both clock arrivals.
+     - The ECO's query of spares and taps before routing, with its fanout, clock slew and fast hold check.
+       Sign-off's electrical and hold checks on the ECO in ``func``, ``shift`` and ``capture`` with both
+       libraries, in the release 1.2 run.
+   * - R27
+     - The hold register is in no chain, so no pattern sets it, and in test mode it loads the detection term at
+       every shift edge. Every capture at the strobe flop then reads the detection OR an unknown, so ATPG loses
+       the strobe's input logic and one scan-out bit must be masked in every pattern.
+     - minor
+     - The hold register's reset is the core reset held low while ``test_mode`` is 1, from a spare ``nand2`` and
+       an inverter, and the patched RTL has the same term. Shift and capture see 0 in it, and the strobe flop
+       captures the detection alone, as in release 1.1.
+     - The patched testbench's test-mode strobe case (bench ``midamble``, a one-cycle strobe in test mode) and
+       sign-off's equivalence in functional mode, in the release 1.2 run.
 
 Release 1.1
 -----------

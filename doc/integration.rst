@@ -5,7 +5,8 @@ Olingo-CSE is one flat hard macro of 2085.12 x 1402.38 um in IHP SG13G2, with si
 SRAMs, closed at 122.88 MHz at the slow corner. These notes give what the modem's top level must provide to the
 block and what it gets back. The ports, the registers and the timing at the ports are in the interface document
 (Olingo-CSE interface). This is release 1.1. Measured figures are from run R19, which built it, and from the views
-that ``make views`` wrote from it.
+that ``make views`` wrote from it. Release 1.2 is a metal-only change of release 1.1, and section Release 1.2 gives
+what it changes for the chip.
 
 Every stage of the flow, from synthesis to the views, repairs and times with the kit's cell library in
 ``$PDK_ROOT``, revision 0.1.4, and the timing views are written with it. Sign-off times the layout twice, once with
@@ -312,6 +313,41 @@ Not compared are the clocks, the constant inputs (``scan_en``, ``test_mode``) an
 AXI address and protection inputs, and the resets. ``rst_n`` and ``aresetn`` are held inside the block to one
 ``clk`` period with the clock latency left out, which the Liberty view does not carry (it read 2.36 ns optimistic
 at slow in R12's views), so the chip must bound their delay to the block's pins itself.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two things at the ports and registers:
+
+* ``subframe_strobe`` is high for two consecutive ``clk`` cycles per detection, where release 1.1 gives one. A
+  register on ``aclk`` in the chip now samples every strobe exactly once, in either alignment of the pulse to
+  ``aclk``. With release 1.1 such a register missed a strobe whenever the ``clk`` edge that ended it was not an
+  ``aclk`` edge. The pin is still a flop output with the 3.3 ns output budget on ``clk``, and the chip times the path
+  from it to that register as a transfer from ``clk`` to ``aclk``.
+* ID reads 0x4F4C0101. Its byte 0 is the metal revision, 0 in releases 1.0 and 1.1 and 1 in release 1.2, so
+  firmware can tell which strobe it gets.
+
+What STOP, START and either reset do between the strobe's two cycles is in the specification (Olingo-CSE
+specification, section Subframe strobe and ID). In test mode the strobe's hold register is held clear, so scan
+capture sees the strobe as in release 1.1.
+
+Release 1.2 is a metal-only ECO on release 1.1's final layout, with spare cells that release 1.1 already placed. A
+spare ``sg13g2_dfrbp_1`` is the strobe's hold register, and spare ``nor2``, ``nand2`` and ``inv`` gates make the OR
+into the strobe flop and the hold register's reset term. The ID's decode of ``reg_addr[11:2]`` = 0 and the read
+access term are built from spare gates of the east strip's groups. No cell is added, removed, moved or resized. The
+hold register is not a scan flop and stays out of the chains. The new branches are routed on Metal2 and Metal3, each
+joined to a Metal2 or Metal3 shape of the net that it taps.
+
+Only Metal1, Metal2, Metal3, Via1 and Via2 change, so only their five masks differ from release 1.1's. Metal4,
+Metal5, TopMetal1 and their vias (Via3, Via4 and TopVia1) keep release 1.1's masks, and so does every layer below
+Metal1. The pins, the outline and the obstructions do not change, so the LEF abstract of release 1.2 is release
+1.1's, and the pin and supply tables above hold for both releases.
+
+``make eco-views`` writes release 1.2's views into ``build/eco/views/`` with the same view scripts that write
+release 1.1's into ``build/views/``, and stops unless its LEF equals release 1.1's byte for byte. Every other view
+is written from release 1.2's own layout and replaces release 1.1's. Sign-off times release 1.2 with both cell
+libraries in ``func``, ``shift`` and ``capture``, as it does release 1.1. The measured figures in the other sections
+are release 1.1's.
 
 Known limitations
 -----------------

@@ -11,6 +11,10 @@ closed at 122.88 MHz at the slow corner (1.08 V, 125 C). Everything seen at the 
 the interface document (Olingo-CSE interface). This document gives the function bit by bit, the pipeline, the
 floorplan and the clocking.
 
+This document describes release 1.1. Release 1.2 is a metal-only change of release 1.1's layout, which widens the
+subframe strobe to two cycles and sets the metal revision in the ID register (section Subframe strobe and ID).
+Everything else is the same in both releases.
+
 Data flow
 ---------
 
@@ -239,6 +243,61 @@ the four quadrants held and are not sticky.
 
 The DwPTS sum is taken in every capture, whether the midamble unit runs on it or not.
 
+Subframe strobe and ID
+----------------------
+
+``subframe_strobe`` marks the detected SYNC_DL end in tracking. The detection term below is high in cycle ``t``, the
+cycle that follows the edge at which the chip with the detected index ``p`` enters the window, and the strobe flop
+takes it at edge ``t + 1``, the edge that ends that cycle. The strobe flop and, in release 1.2, the hold register
+``hold_q`` are cleared by the core reset:
+
+.. code-block:: text
+
+   detected = chip_shift & tracking & (chip_index == p)
+
+   release 1.1:  strobe_q <= detected
+   release 1.2:  hold_q   <= detected                  (also held clear while test_mode = 1)
+                 strobe_q <= detected | hold_q
+
+In release 1.1 the pin is high for one cycle, after edge ``t + 1``. In release 1.2 it is high for two consecutive
+cycles, after edges ``t + 1`` and ``t + 2``. ``aclk`` is ``clk`` divided by two, with its rising edges on every
+second ``clk`` edge, so exactly one of the edges ``t + 2`` and ``t + 3`` is an ``aclk`` edge. A register on ``aclk``
+therefore samples a two-cycle pulse exactly once in either alignment, while it misses a one-cycle pulse whenever
+``t + 2`` is not an ``aclk`` edge.
+
+The table gives the pulse when something else acts at edge ``t + 2``, between the two strobe cycles of release 1.2,
+and what happens in test mode. STOP and START count from the edge at which their CONTROL write is performed, and a
+reset from the edge at which its ``clk`` copy asserts. In release 1.1 the pulse ends at that edge in every case.
+
+=============================== ================================================================ ==================
+case                            release 1.2                                                      release 1.1
+=============================== ================================================================ ==================
+normal detection                Two cycles.                                                      One cycle.
+STOP at edge ``t + 2``          Two cycles, the second from ``hold_q``, which took the detection One cycle.
+                                at edge ``t + 1``. Tracking ends, so no later strobe comes.
+START at edge ``t + 2``         Two cycles, as for STOP. The new search gives no strobe until it One cycle.
+                                detects.
+new detection at edge ``t + 2`` Cannot occur, because ``chip_shift`` is never high in two        Cannot occur.
+                                consecutive cycles and detections are one subframe (6,400 chips)
+                                apart. It would hold the pin high for one cycle more.
+core reset at edge ``t + 2``    One cycle. Both registers are cleared just after the edge, and a One cycle.
+                                register on ``aclk`` sees the pulse in one alignment only.
+AXI reset at edge ``t + 2``     Two cycles. The AXI reset clears only the AXI slave and the      One cycle.
+                                register bank's acknowledge.
+test mode, ``shift``            ``hold_q`` is held clear. The strobe flop shifts its chain.      The strobe flop
+                                                                                                 shifts its chain.
+test mode, ``capture``          ``hold_q`` is held clear. The strobe flop takes the detection    The strobe flop
+                                alone.                                                           takes the
+                                                                                                 detection.
+=============================== ================================================================ ==================
+
+The core reset acts on a ``clk`` edge because its synchronizers assert it on one (section Clocks and resets). Test
+mode and the hold register are described in section Test.
+
+Byte 0 of the ID register is the metal revision. It reads 0 in releases 1.0 and 1.1 and 1 in release 1.2, so
+firmware can tell which strobe width it gets. The whole value of each release is in the interface (section Register
+map).
+
 Timing in the subframe
 ----------------------
 
@@ -318,6 +377,12 @@ The flops are swapped to scan flops after the floorplan and stitched by location
 chains balanced within 10%. No chain ends on a synchronizer's first stage. The pass-through flops are scanned with
 ours.
 
+In release 1.2 the strobe's hold register is a spare flop. It is not a scan flop and is in no chain. Its reset input
+is the core reset held low while ``test_mode`` is 1, so it reads 0 in shift and capture and the strobe flop captures
+the detection alone, as in release 1.1. A pattern cannot load a flop outside the chains. Left free in test mode, the
+hold register would take the detection term at every shift edge, and every capture of the strobe flop would read an
+unknown, so ATPG would lose the strobe's input logic and one scan-out bit would have to be masked in every pattern.
+
 Every SRAM has a BIST port that the chip's memory-test controller drives over the shared BIST bus (see the interface).
 ``A_CLK`` and ``A_BIST_CLK`` of each macro are one ungated net, so switching ``A_BIST_EN`` never makes a clock edge
 inside the macro. ``A_DLY`` is tied to 1, as the macro's datasheet asks.
@@ -381,6 +446,10 @@ inputs, so every input is tied low.
 The gates and tie cells are ``dont_touch``, so no repair takes them. The flops are not, because the clock tree
 builder stops on a ``dont_touch`` flop, and they are in no scan chain. The 220 spare cells are about 0.5% of the
 placed cells (44,621 placed cells in run R19).
+
+Release 1.2 uses one spare ``sg13g2_dfrbp_1`` as the strobe's hold register, with spare ``nor2``, ``nand2`` and
+``inv`` gates for the OR into the strobe flop and for the hold register's reset term. The ID's decode of
+``reg_addr[11:2]`` = 0 and its read access term are built from spare gates of the east strip's groups.
 
 Power grid
 ----------
