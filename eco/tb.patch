@@ -1,6 +1,5 @@
-diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
---- a/tb/olingo_cse_tb.sv	2026-12-26 07:20:20.169962585 +0000
-+++ b/tb/olingo_cse_tb.sv	2026-12-26 08:03:46.769199890 +0000
+--- a/tb/olingo_cse_tb.sv	2026-12-26 08:41:32.166354316 +0000
++++ b/tb/olingo_cse_tb.sv	2026-12-26 08:41:36.560047999 +0000
 @@ -20,7 +20,7 @@
    localparam logic [11:0] ADDR_SUBFRAMES   = 12'h03C;
    localparam logic [11:0] ADDR_MID_CONTROL = 12'h040;
@@ -19,7 +18,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
    bit     strobe_armed = 1'b0;
    longint strobe_first = 0;                         // chip number since START of the first expected strobe
    bit     strobe_first_optional = 1'b0;
-@@ -443,15 +445,48 @@
+@@ -443,15 +445,69 @@
    longint strobe_expect = -1;
    longint strobe_deadline = 0;
    longint strobes = 0;
@@ -39,13 +38,34 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
 +  int strobe_action = ACTION_NONE;
 +  bit strobe_action_due = 1'b0;
 +
-+  // A register on aclk, as the parent would use, samples every two-cycle pulse exactly once.
++  // A register on aclk, as the parent would use, samples every two-cycle pulse exactly once. It takes the pin's
++  // value from the middle of the clk cycle that its edge ends, because a gate netlist without delays may already
++  // show the new value at the edge itself. The count of a pulse is checked at the falling edge after the pulse
++  // ends, once the edge's own sample is in.
++  logic   strobe_mid = 1'b0;                        // the pin in the middle of each clk cycle
 +  longint aclk_strobes = 0;
 +  longint aclk_strobes_before = 0;                  // its count when the last pulse ended
++  bit     strobe_count_due = 1'b0;                  // a pulse has ended
++  bit     strobe_count_checked = 1'b0;              // and it was a two-cycle pulse
++
++  always @(negedge clk) begin
++    strobe_mid <= subframe_strobe;
++  end
 +
 +  always @(posedge aclk) begin
-+    if (subframe_strobe) begin
++    if (strobe_mid) begin
 +      aclk_strobes <= aclk_strobes + 1;
++    end
++  end
++
++  always @(negedge clk) begin
++    if (strobe_count_due) begin
++      strobe_count_due = 1'b0;
++      if (strobe_count_checked && aclk_strobes - aclk_strobes_before != 1) begin
++        fail($sformatf("the aclk register sampled a two-cycle strobe %0d times",
++                       aclk_strobes - aclk_strobes_before));
++      end
++      aclk_strobes_before = aclk_strobes;
 +    end
 +  end
  
@@ -73,7 +93,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
      end
      if (strobe_pending && !strobe_seen && cycle > strobe_deadline) begin
        if (!strobe_optional) begin
-@@ -461,12 +496,30 @@
+@@ -461,12 +517,27 @@
      end
    end
  
@@ -82,12 +102,9 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
 +      fail($sformatf("subframe_strobe high for %0d cycle, expected %0d", strobe_high, strobe_width));
 +    end else if (strobe_width == 2) begin
 +      strobe_alignments[strobe_late] = strobe_alignments[strobe_late] + 1;
-+      if (aclk_strobes - aclk_strobes_before != 1) begin
-+        fail($sformatf("the aclk register sampled a two-cycle strobe %0d times",
-+                       aclk_strobes - aclk_strobes_before));
-+      end
 +    end
-+    aclk_strobes_before = aclk_strobes;
++    strobe_count_due = 1'b1;
++    strobe_count_checked = strobe_high == 2 && strobe_width == 2;
 +    strobe_high = 0;
 +    strobe_width = 2;
 +    feed_slip = strobe_slip;
@@ -104,7 +121,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
      if (!strobe_armed || chip < strobe_first || (chip - strobe_first) % SUBFRAME_CHIPS != 0) begin
        return;
      end
-@@ -478,8 +531,59 @@
+@@ -478,8 +549,59 @@
      strobe_expect = chip;
      strobe_deadline = cycle + 250;
      strobe_optional = chip == strobe_first && strobe_first_optional;
@@ -164,7 +181,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
    // SAMPLE DRIVER
    longint wake_target = 0;                          // chips count that ends a wait
    bit     wake_now = 1'b0;
-@@ -500,6 +604,7 @@
+@@ -500,6 +622,7 @@
    bit     feeding = 1'b0;
    bit     feed_stop = 1'b0;                         // stop at the next chip boundary
    bit     feed_abort = 1'b0;                        // stop at the next sample
@@ -172,7 +189,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
    longint chips_fed = 0;                            // chips completed since the last START
    longint samples_since_reset = 0;
  
-@@ -563,7 +668,8 @@
+@@ -563,7 +686,8 @@
          target = times[n % 4];
        end
        drive_sample(target, sample_word(source, first + n));
@@ -182,7 +199,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
      end
      feeding = 1'b0;
      -> handshake;
-@@ -864,6 +970,10 @@
+@@ -864,6 +988,10 @@
      option_overrun_in_tracking = 1'b0;
      option_figures = 1'b0;
      option_stop_with_start = 1'b0;
@@ -193,7 +210,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
    endfunction
  
    // EVENT WAIT
-@@ -1608,14 +1718,23 @@
+@@ -1608,14 +1736,23 @@
    // LOADED set before the search and cleared by the detection, no load for capture 0, a load after it ended, a
    // refused MID_CODE write during the run on capture 1 and its results. The multipath case makes the largest tap
    // an echo three chips late, so the main tap and the quadrant must come from shift 0. Captures 1 to 4 carry S2,
@@ -218,7 +235,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
      options_default();
    endtask
  
-@@ -1788,6 +1907,105 @@
+@@ -1788,6 +1925,105 @@
      options_default();
    endtask
  
@@ -324,7 +341,7 @@ diff -ruN a/tb/olingo_cse_tb.sv b/tb/olingo_cse_tb.sv
    // REGISTER TESTS
    task automatic check_reset_values(input string when);
      reg_expect(ADDR_ID, ID_VALUE, {"ID ", when});
-@@ -2522,11 +2740,14 @@
+@@ -2522,11 +2758,14 @@
        "limits":      test_limits();
        "registers":   test_registers();
        "restart":     test_restart();

@@ -108,7 +108,7 @@ ECO_HOLD_FLOP = $(shell python3 -c "import json; print(json.load(open('$(ECO_SCR
   2>/dev/null)
 ECO_HOLD_REASON = strobe hold register of release 1.2 (hold_q), a functional flop outside the chains, cleared in test mode
 
-eco-own-checks: eco-own-scan-shift eco-own-xcheck eco-own-file-ports eco-own-tm2
+eco-own-checks: eco-own-scan-shift eco-own-xcheck eco-own-file-ports eco-own-tm2 eco-mutants
 
 .PHONY: eco-own-scan-shift eco-own-xcheck eco-own-file-ports eco-own-tm2
 eco-own-scan-shift: eco-layout

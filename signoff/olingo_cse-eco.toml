@@ -22,3 +22,10 @@ command = "python3 scripts/scan_shift.py build/eco/flow/6_final.odb --report bui
 says = "1 flops are not scan flops, first spare_5_9"
 needs = ["build/eco/flow/6_final.odb", "build/flow/scan_chains.txt"]
 release = true
+
+# The own mutants on the changed lines fail when one of them cannot be caught.
+[[fault]]
+name = "eco_mutants_no_change"
+patch = "tests/faults/eco_mutants_no_change.patch"
+command = "make eco-mutants"
+says = "ECO MUTANTS FAIL"
