@@ -7,7 +7,7 @@ ECO_VIEWS = $(ECO_DIR)/views
 ECO_STAMPS = $(ECO_DIR)/stamps
 ECO_CHECKSUM = eco/release-1.1-def.sha256
 ECO_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-ECO_SCRIPTS = scripts/eco_start.py scripts/eco_connect.py flow/eco_timing.tcl scripts/eco_route.py scripts/eco_splice.py \
+ECO_SCRIPTS = scripts/eco_start.py scripts/eco_connect.py flow/eco_timing.tcl flow/eco_antenna.tcl scripts/eco_route.py scripts/eco_splice.py \
   scripts/eco_wires.py flow/finish.tcl scripts/layout_png.tcl
 ECO_OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
@@ -65,6 +65,7 @@ $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY): $(call stamp,finish,$(FINISH_KEY))
 	ECO_OUT=$(ECO_SCRATCH) ECO_FINAL=$(ECO_FLOW) \
 	  openroad -python -no_init -exit -threads $(FLOW_THREADS) scripts/eco_splice.py 2>&1 | tee $(ECO_FLOW)/eco_splice.log
 	grep -q '^ECO SPLICE DONE' $(ECO_FLOW)/eco_splice.log
+	FLOW_BUILD=$(abspath $(ECO_FLOW)) $(ECO_OPENROAD) -log $(ECO_FLOW)/eco_antenna.log flow/eco_antenna.tcl
 	FLOW_BUILD=$(abspath $(ECO_FLOW)) $(ECO_OPENROAD) -log $(ECO_FLOW)/finish.log flow/finish.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(ECO_FLOW)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
