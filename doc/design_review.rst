@@ -175,10 +175,11 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        back to its branch point. Only the new branches are routed, each from a Metal2 or Metal3 shape of its net,
        in a scratch session read from the DEF with every other net held as special wiring, and then spliced into
        the database. No fill or diode step runs, so an antenna error on a new branch must be mended in metal (a
-       Metal3 jumper).
-     - Sign-off's frozen check against release 1.1's final database, with ``base_layers`` kept and changes allowed
-       only on Metal1 to Metal3 with Via1 and Via2, and the goals ``cells_added``, ``cells_removed``,
-       ``cells_moved`` and ``cells_resized`` at 0, in the release 1.2 run.
+       Metal3 jumper), and the ECO stage stops on one.
+     - Sign-off's frozen check against release 1.1's final database, with ``base_layers``, the pins, the pin order
+       and the outline kept and the wires and vias of Metal4, Metal5, TopMetal1 and TopMetal2 held, so that changes
+       are allowed only on Metal1 to Metal3 with Via1 and Via2, and the goals ``cells_added``, ``cells_removed``,
+       ``cells_moved`` and ``cells_resized`` at 0, in run R22.
    * - R25
      - Sign-off's frozen check compares the ECO with whatever release 1.1 ``make`` has rebuilt. A new tool version
        changes a stage key, ``make`` lays release 1.1 out again, perhaps differently, and the ECO passes against
@@ -187,7 +188,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
      - The repository holds a checksum of release 1.1's final DEF from run R19, its date line left out, and the
        ECO stage stops before any change when the rebuilt DEF gives another.
      - The ECO stage's start check against the committed checksum, seen to fail on a changed DEF by the fault
-       ``eco_start_changed_def``, in the release 1.2 run.
+       ``eco_start_changed_def``, in run R22.
    * - R26
      - The strobe flop's leaf clock net can already hold eight sinks, and the spare flops sit on fixed sites away
        from it. The hold register's clock pin as a ninth sink breaks the fanout limit of 8, and a long Metal2 or
@@ -200,7 +201,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        hold from the hold register to the strobe flop is timed at the fast corner with both clock arrivals.
      - The ECO's query of spares and taps before routing, with its fanout, clock slew and fast hold check.
        Sign-off's electrical and hold checks on the ECO in ``func``, ``shift`` and ``capture`` with both
-       libraries, in the release 1.2 run.
+       libraries, in run R22.
    * - R27
      - The hold register is in no chain, so no pattern sets it, and in test mode it loads the detection term at
        every shift edge. Every capture at the strobe flop then reads the detection OR an unknown, so ATPG loses
@@ -210,7 +211,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        an inverter, and the patched RTL has the same term. Shift and capture see 0 in it, and the strobe flop
        captures the detection alone, as in release 1.1.
      - The patched testbench's test-mode strobe case (bench ``midamble``, a one-cycle strobe in test mode) and
-       sign-off's equivalence in functional mode, in the release 1.2 run.
+       sign-off's equivalence in functional mode, in run R22.
 
 Release 1.1
 -----------

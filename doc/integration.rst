@@ -346,8 +346,12 @@ Metal1. The pins, the outline and the obstructions do not change, so the LEF abs
 ``make eco-views`` writes release 1.2's views into ``build/eco/views/`` with the same view scripts that write
 release 1.1's into ``build/views/``, and stops unless its LEF equals release 1.1's byte for byte. Every other view
 is written from release 1.2's own layout and replaces release 1.1's. Sign-off times release 1.2 with both cell
-libraries in ``func``, ``shift`` and ``capture``, as it does release 1.1. The measured figures in the other sections
-are release 1.1's.
+libraries in ``func``, ``shift`` and ``capture``, as it does release 1.1. In run R22 the worst func setup and hold
+are release 1.1's (+0.300 and +0.069 ns with the flow platform's library, +0.037 and +0.051 ns with the kit's), the
+new branches add 3,975 um of Metal2 and 2,688 um of Metal3, and the hold register's clock branch on the strobe
+flop's leaf net leaves ``subframe_strobe``'s output budget with +3.460 ns of slack with the kit's library, against
++3.540 ns in release 1.1 (run record R22). The measured figures in the other sections are
+release 1.1's.
 
 Known limitations
 -----------------

@@ -449,7 +449,9 @@ placed cells (44,621 placed cells in run R19).
 
 Release 1.2 uses one spare ``sg13g2_dfrbp_1`` as the strobe's hold register, with spare ``nor2``, ``nand2`` and
 ``inv`` gates for the OR into the strobe flop and for the hold register's reset term. The ID's decode of
-``reg_addr[11:2]`` = 0 and its read access term are built from spare gates of the east strip's groups.
+``reg_addr[11:2]`` = 0 and its read access term are built from spare gates of the east strip's groups. The ECO
+chooses them by query, and run R22 used 17 cells: ``spare_20_9`` as the hold register, ``spare_13_0``, ``_1``,
+``_2`` and ``_5`` for the OR and the reset term, and twelve gates of groups 18 to 21 for the ID (run record R22).
 
 Power grid
 ----------

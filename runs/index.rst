@@ -26,6 +26,9 @@ R16   81eb89a    GDS, sign-off: FAIL         +0.300    0.00      +0.061    0    
 R17   01be219    GDS, sign-off: PASS         +0.300    0.00      +0.069    0         0          44621 0.762
 R18   5c84dec    release run: faults FAIL    +0.300    0.00      +0.069    0         0          44621 0.762
 R19   45339ef    release run: PASS           +0.300    0.00      +0.069    0         0          44621 0.762
+R20   9b1fa34*   ECO, sign-off: FAIL         +0.300    0.00      +0.069    0         7 shorts   44621 0.762
+R21   535daab    ECO, sign-off: PASS         +0.300    0.00      +0.069    0         0          44621 0.762
+R22   57284d0    release run: PASS           +0.300    0.00      +0.069    0         0          44621 0.762
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -37,7 +40,10 @@ kit's DRC and LVS decks). R09 was not judged by
 sign-off, and its figures are the flow's own, with sign-off's corner scaling of the extraction. From R15 on, sign-off
 runs with both cell libraries, and the table gives the flow platform's; the kit's are in the R19 record. R13 and R14
 ran the working tree of release 1.1's flow before the commit marked with a star, whose run record names the changes;
-R14's figures are the flow's own at global route.
+R14's figures are the flow's own at global route. R20 to R22 are release 1.2's metal-only ECO, whose rows give the
+ECO's layout, judged by its own configurations. R20 ran the ECO stage of the working tree before the commit marked
+with a star, and R21 that commit's ECO stage with 535daab's sign-off configurations, both on a copy of R19's build
+folder. The cell count and area are release 1.1's, since the ECO adds no cell.
 
 Records:
 
@@ -59,7 +65,11 @@ Records:
 * ``r19-release.rst``: release 1.1, the development runs R13 to R17 and the release runs R18 and R19, with the
   figures against release 1.0.
 * ``r19-routed.png``: the routed layout of R17 to R19, which are one layout.
-* ``signoff.csv``: the figures of both configurations from R17's runs, written by ``signoff run --record``.
+* ``r22-release-1.2.rst``: release 1.2, the metal-only ECO: how it is built, the spares, taps, nets and wire, the
+  timing of the changed paths, the development runs R20 and R21 and the release run R22.
+* ``r22-eco.png``: the ECO's nets in the east of the core (R21 and R22, one layout).
+* ``signoff.csv``: the figures of release 1.1's two configurations from R17's runs and of release 1.2's two from
+  R21's, written by ``signoff run --record``.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.
 
 RTL freeze
