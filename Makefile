@@ -111,8 +111,6 @@ clean-flow:
 -include flow/backend.mk
 -include flow/views.mk
 -include flow/records.mk
--include flow/eco.mk
--include flow/eco_layout.mk
 
 # OWN CHECKS
 xcheck: synth
@@ -146,16 +144,13 @@ sim-lanes3: | build
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_VARIANT = signoff/$(DESIGN_NAME)-kitlib.toml
-SIGNOFF_ECO = signoff/$(DESIGN_NAME)-eco.toml
-SIGNOFF_ECO_VARIANT = signoff/$(DESIGN_NAME)-eco-kitlib.toml
 PYTHON_EXE ?= python3
 
 # SIGN-OFF
-# Release 1.1's layout with the flow platform's cell library and with the kit's (the variant), and release 1.2's
-# metal-only ECO on it with both libraries, then the project's own checks on both layouts and both sets of views.
-# The ECO is built while release 1.1 is judged. Every check runs even when an earlier one fails, and any failure
-# fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv; --release also plants the faults that need the
-# layout.
+# The final layout with the flow platform's cell library and with the kit's (the variant), side by side, then the
+# project's own checks on the layout and the hand-off views. Every check runs even when an earlier one fails, and
+# any failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv; --release also plants the faults
+# that need the layout.
 .PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
 # The own checks are called through OWN_MAKE, not $(MAKE), because make runs any recipe line that names
 # $(MAKE) even under -n: 'make -n signoff' prints this recipe and builds nothing.
@@ -168,15 +163,10 @@ signoff: finish
 	mkdir -p $(SIGNOFF_LOGS); \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/base.txt 2>&1 & base=$$!; \
 	signoff run $(SIGNOFF_VARIANT) -D flow=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/kitlib.txt 2>&1 & variant=$$!; \
-	$(OWN_MAKE) eco-views eco-synth || status=1; \
-	signoff run $(SIGNOFF_ECO) -D base=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/eco.txt 2>&1 & eco=$$!; \
-	signoff run $(SIGNOFF_ECO_VARIANT) -D base=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/eco-kitlib.txt 2>&1 & eco_variant=$$!; \
 	wait $$base || status=1; \
 	wait $$variant || status=1; \
-	wait $$eco || status=1; \
-	wait $$eco_variant || status=1; \
-	cat $(SIGNOFF_LOGS)/base.txt $(SIGNOFF_LOGS)/kitlib.txt $(SIGNOFF_LOGS)/eco.txt $(SIGNOFF_LOGS)/eco-kitlib.txt; \
-	$(OWN_MAKE) -k own-checks check-views eco-own-checks eco-check-views || status=1; \
+	cat $(SIGNOFF_LOGS)/base.txt $(SIGNOFF_LOGS)/kitlib.txt; \
+	$(OWN_MAKE) -k own-checks check-views || status=1; \
 	exit $$status
 
 own-checks: own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
@@ -199,11 +189,9 @@ own-tm2: finish
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants, then the flow through placement with its checks, then the constraints
-# judged on the placed database, then release 1.2's patched bench.
+# judged on the placed database.
 ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
 	$(MAKE) flow-ci xcheck scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff-early -j $(NUM_CORES)
 	signoff run $(SIGNOFF_VARIANT) --early $(BUILD)/place.odb --out build/signoff-early-kitlib -j $(NUM_CORES)
-	$(MAKE) eco-src
-	signoff run $(SIGNOFF_ECO) --only design,bench --out build/signoff-ci-eco -j $(NUM_CORES)

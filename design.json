@@ -73,7 +73,8 @@
       "+test=overrun",
       "+test=limits",
       "+test=registers",
-      "+test=restart"
+      "+test=restart",
+      "+test=strobe"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ MIDAMBLE = 128
 SHIFTS = 16
 S1 = (1, 0, 2, 1)
 S2 = (3, 2, 3, 0)
+ID = 0x4F4C0200                                    # byte 1 is the base-layer revision, byte 0 the metal revision
 
 CODE_BITS = np.array(codes(), dtype=np.int64)
 CODE_SIGNS = 1 - 2 * CODE_BITS
@@ -201,6 +202,24 @@ def capture_words(chip_i, chip_q):
     lanes = np.stack([chip_i[:, 0], chip_q[:, 0], chip_i[:, 1], chip_q[:, 1]], axis=1) & 0xFF
     chip_words = (lanes << np.array([0, 8, 16, 24])).sum(axis=1)
     return [int(chip_words[2 * w]) | int(chip_words[2 * w + 1]) << 32 for w in range(CAPTURE // 2)]
+
+
+# STROBE
+
+def strobe(detections, test_mode=(), reset=()):
+    """subframe_strobe in each clk cycle, from the detected chip in each cycle. The strobe flop takes the detection
+    or the hold register, which holds the previous cycle's detection, so each detection gives two cycles. A core
+    reset in a cycle clears both flops, and test mode holds the hold register clear."""
+    hold = level = 0
+    levels = []
+    for cycle, detected in enumerate(detections):
+        if cycle in reset:
+            hold = level = 0
+        if cycle in test_mode:
+            hold = 0
+        levels.append(level)
+        level, hold = int(detected) | hold, int(detected)
+    return levels
 
 
 # MIDAMBLE

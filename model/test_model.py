@@ -163,6 +163,39 @@ def test_register_packing():
     assert model.to_unsigned(-2, 16) == 0xFFFE
 
 
+# STROBE AND ID
+
+def test_strobe_lasts_two_cycles():
+    detections = [0, 1, 0, 0, 0, 0, 1, 0, 0, 0]
+    assert model.strobe(detections) == [0, 0, 1, 1, 0, 0, 0, 1, 1, 0]
+
+
+def test_aclk_samples_each_strobe_once():
+    for first in range(4, 8):
+        detections = [0] * 16
+        detections[first] = 1
+        levels = model.strobe(detections)
+        assert sum(levels[0::2]) == 1 and sum(levels[1::2]) == 1
+
+
+def test_core_reset_cuts_the_second_cycle():
+    assert model.strobe([0, 1, 0, 0, 0], reset={3}) == [0, 0, 1, 0, 0]
+    assert model.strobe([0, 1, 0, 0, 0], reset={2}) == [0, 0, 0, 0, 0]
+
+
+def test_test_mode_gives_one_cycle():
+    assert model.strobe([0, 1, 0, 0, 0], test_mode=set(range(5))) == [0, 0, 1, 0, 0]
+    assert model.strobe([0, 1, 0, 0, 0], test_mode={2}) == [0, 0, 1, 0, 0]
+
+
+def test_id_holds_the_revisions():
+    # byte 1 is the base-layer revision, byte 0 the metal revision; the strobe is two cycles wide from 0x0101
+    assert model.ID == 0x4F4C0200
+    assert (model.ID >> 8) & 0xFF == 2
+    assert model.ID & 0xFF == 0
+    assert model.ID & 0xFFFF >= 0x0101
+
+
 # GENERATED CASES
 
 def test_generated_case_detects_at_its_position(tmp_path):
