@@ -4,14 +4,40 @@ Olingo-CSE integration notes
 Olingo-CSE is one flat hard macro of 2085.12 x 1402.38 um in IHP SG13G2, with six RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs, closed at 122.88 MHz at the slow corner. These notes give what the modem's top level must provide to the
 block and what it gets back. The ports, the registers and the timing at the ports are in the interface document
-(Olingo-CSE interface). This is release 1.1. Measured figures are from run R19, which built it, and from the views
-that ``make views`` wrote from it. Release 1.2 is a metal-only change of release 1.1, and section Release 1.2 gives
-what it changes for the chip.
+(Olingo-CSE interface). They describe release 2.0. Its layout has not been measured yet, so the measured figures
+below are release 1.1's, from run R19 and the views that ``make views`` wrote from it. Release 2.0's figures will
+replace them once measured.
 
 Every stage of the flow, from synthesis to the views, repairs and times with the kit's cell library in
 ``$PDK_ROOT``, revision 0.1.4, and the timing views are written with it. Sign-off times the layout twice, once with
 the flow platform's copy of the library (revision 0.1.3) and once with the kit's revision at the slow, typical and
 fast corners, in modes ``func``, ``shift`` and ``capture``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new revision of every layer, base layers and metals, made to lower the block's power. The clocks,
+the timing targets and the footprint are release 1.1's, and the function is release 1.2's. For the chip it changes
+the following:
+
+* ``subframe_strobe`` is high for two consecutive ``clk`` cycles per detection, as in release 1.2, where releases 1.0
+  and 1.1 give one. A register on ``aclk`` in the chip samples every strobe exactly once, in either alignment of the
+  pulse to ``aclk``. A one-cycle strobe is missed whenever the ``clk`` edge that ends it is not an ``aclk`` edge. The
+  pin is still a flop output with the 3.3 ns output budget on ``clk``, and the chip times the path from it to that
+  register as a transfer from ``clk`` to ``aclk``.
+* ID reads 0x4F4C0200. Byte 1 is the base-layer revision (2) and byte 0 the metal revision (0). Firmware must tell
+  the strobe width from ID[15:0]. The strobe is two cycles wide at 0x0101 or more (releases 1.2 and 2.0) and one
+  cycle wide at 0x0100 (releases 1.0 and 1.1). This rule replaces the one published with release 1.2, which looked
+  at byte 0 alone and would take release 2.0 for a one-cycle release.
+* Added clock gates lower the power (section Power).
+* The GDS, Liberty, netlist and SPEF views come from release 2.0's own layout and replace release 1.1's, so the chip
+  must time the block with release 2.0's views.
+* The scan chains are stitched again, and the strobe's hold register is a scan flop in one of them (section Scan).
+
+The outline, the pins and the pin order are release 1.1's, so the LEF abstract of release 2.0 equals release 1.1's,
+which ``make check-views`` checks. The pin and supply tables below hold for both releases. The 22 spare cell groups
+stay, for metal-only fixes of release 2.0. What STOP, START and either reset do between the strobe's two cycles is in
+the specification (Olingo-CSE specification, section Subframe strobe and ID).
 
 Clocks
 ------
@@ -33,7 +59,7 @@ The port budgets of the interface count from the mean clock arrival at the block
 after the block's own insertion delay. The chip adds that delay when it budgets its side of a port path. The Liberty
 views carry it as clock tree path arcs of both clock ports.
 
-The table gives the insertion delay of each clock from its pin, in mode ``func`` with the specification's
+The table gives release 1.1's insertion delay of each clock from its pin, in mode ``func`` with the specification's
 ``sg13g2_buf_4`` driving each clock pin and the 5% derates (``make records-clock`` on R19's final database, with the
 kit's cell library). Each range runs from the earliest early arrival to the latest late one. Port registers are the
 flops at the far end of every timed path from or to that port group.
@@ -55,8 +81,8 @@ insertion delay (ns)                         slow               fast
 
 The crossings meet hold over the whole window with ideal drivers on both clock pins, as the Liberty views assume.
 The crossing-hold records of R19 set the window as the source latency of ``aclk``, at 0 and at 1.0 ns, with no
-driving cell and no transition at the clock pins. The worst hold slack at the fast corner over both ends of the
-window:
+driving cell and no transition at the clock pins. Release 1.1's worst hold slack at the fast corner over both ends of
+the window:
 
 =========================== ===================== =====================
 crossing hold, fast (ns)    kit's library         platform's library
@@ -127,15 +153,23 @@ lines below, inside the span that all straps of a net share. The kit's rules all
    :end-before: .. end of generated tables
 
 The block's share of the chip's IR drop budget is the specification's 3% of the supply per rail. Sign-off's ir check
-measured 0.068% (0.81 mV) on VDD and 0.096% (1.15 mV) on VSS in R19, with the flow platform's library (0.82 mV and
-1.16 mV with the kit's). That check feeds a net over its block pins on their highest layer, so it takes every
-TopMetal1 strap as an ideal supply over its whole length (27 VDD and 28 VSS straps). The drop along the straps
-between the chip's via rows and in the chip's own grid is not in the figure, and the chip's analysis must add it.
-The current behind the figure is the workload's power at the typical corner (1.2 V, 25 C), so the figure is an
-estimate.
+measured 0.068% (0.81 mV) on VDD and 0.096% (1.15 mV) on VSS on release 1.1 in R19, with the flow platform's
+library (0.82 mV and 1.16 mV with the kit's). That check feeds a net over its block pins on their highest layer, so
+it takes every TopMetal1 strap as an ideal supply over its whole length (27 VDD and 28 VSS straps). The drop along
+the straps between the chip's via rows and in the chip's own grid is not in the figure, and the chip's analysis must
+add it. The current behind the figure is the workload's power at the typical corner (1.2 V, 25 C), so the figure is
+an estimate.
 
-The power on the workload is 39.0 mW in R19, 12.4 mW of it in the clock network (39.6 and 12.6 mW with the kit's
-library), at the typical corner only and without the SRAM accesses (see Known limitations). It is an estimate.
+Power
+-----
+
+The power of release 1.1 on the workload is 39.0 mW in R19, 12.4 mW of it in the clock network (39.6 and 12.6 mW
+with the kit's library), at the typical corner only and without the SRAM accesses (see Known limitations). It is an
+estimate. Release 2.0's figure, measured in the same way, will be given in this section.
+
+Release 2.0 adds clock gates to register groups that hold their value in most cycles. Every gate is an
+``sg13g2_slgcp_1`` inside the block's clock-gate wrapper, and ``scan_en`` is its test enable, so every gate is open
+in scan shift.
 
 Routing over the block
 ----------------------
@@ -189,8 +223,8 @@ Scan test runs on ``clk`` alone, at up to 50 MHz, with ``test_mode`` = 1. ``scan
 block times ``rst_n`` and ``aresetn`` as inputs on ``clk``, since the reset synchronizers are bypassed. In functional
 mode both pins must be 0, and ``scan_out`` carries no defined data.
 
-The eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of ``clk``, and hold 5,584
-flops, the pass-through's included. Their lengths in R19:
+The eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of ``clk``. In release 1.1 they
+hold 5,584 flops, the pass-through's included. Their lengths in R19:
 
 ===== ================== ================== ========
 chain in                 out                flops
@@ -214,10 +248,12 @@ A capture runs like this:
 4. Drive ``scan_en`` high again and shift the result out.
 
 During capture the tester drives ``rst_n`` and ``aresetn`` as pattern inputs, within the 40% budget like every other
-input. Sign-off times capture at both corners with both cell libraries. In R19 the worst capture slack is +4.805 ns
-in setup (slow) and +0.051 ns in hold (fast), both with the kit's library.
+input. Sign-off times capture at both corners with both cell libraries. In R19 the worst capture slack of release
+1.1 is +4.805 ns in setup (slow) and +0.051 ns in hold (fast), both with the kit's library.
 
-The chains are stitched at placement, so a new layout can change their lengths.
+The chains are stitched at placement, so release 2.0's layout has chain lengths of its own. Its chains also hold the
+strobe's hold register, a scan flop like any other, through which scan shift passes. In capture the strobe flop
+takes the detection alone, as in every earlier release.
 
 Views
 -----
@@ -260,9 +296,10 @@ keeps the fast clock-to-output.
      - fast, as the fast SPEF
      - ``flow/views_corner.tcl`` with ``VIEWS_CORNER=fast``
 
-The GDS holds the layout of every standard cell and SRAM that the block instantiates (51 cell types, 44,627
-instances, checked by ``make check-views``). Eight cells inside the SRAM layout are empty, because the kit's SRAM
-layout ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds`` holds them empty too:
+The GDS holds the layout of every standard cell and SRAM that the block instantiates, which ``make check-views``
+checks (51 cell types and 44,627 instances in release 1.1's views of R19). Eight cells inside the SRAM layout are
+empty, because the kit's SRAM layout
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds`` holds them empty too:
 ``RM_IHPSG13_1P_BITKIT_16x2_`` followed by ``CORNER``, ``EDGE_TB``, ``LE_con_corner``, ``LE_con_edge_lr``,
 ``LE_con_tap_lr``, ``POWER_ramtap``, ``TAP`` and ``TAP_LR``. They are the SRAM's bit-cell kit, which no file of the
 kit in this flow draws, so the chip must merge them from the SRAM's bit-cell kit at tape-out, as for any other use
@@ -286,8 +323,8 @@ Timing views against the layout
 budgets at its ports, once with the Liberty view and once with the block's netlist and SPEF, at each corner in a
 session of its own. Both models get the same constraints, with propagated clocks and the budgets counted from the
 clock edge at the port, so the absolute slacks are not sign-off figures. The table gives the Liberty view's slack
-less the netlist's, over every port of an interface (R19's views). A negative difference means that the view is
-pessimistic.
+less the netlist's, over every port of an interface (release 1.1's views of R19). A negative difference means that
+the view is pessimistic.
 
 ================================ ====================== ====================== ====================== ======================
 interface                        setup, slow (ns)       hold, slow (ns)        setup, fast (ns)       hold, fast (ns)
@@ -313,45 +350,6 @@ Not compared are the clocks, the constant inputs (``scan_en``, ``test_mode``) an
 AXI address and protection inputs, and the resets. ``rst_n`` and ``aresetn`` are held inside the block to one
 ``clk`` period with the clock latency left out, which the Liberty view does not carry (it read 2.36 ns optimistic
 at slow in R12's views), so the chip must bound their delay to the block's pins itself.
-
-Release 1.2
------------
-
-Release 1.2 changes two things at the ports and registers:
-
-* ``subframe_strobe`` is high for two consecutive ``clk`` cycles per detection, where release 1.1 gives one. A
-  register on ``aclk`` in the chip now samples every strobe exactly once, in either alignment of the pulse to
-  ``aclk``. With release 1.1 such a register missed a strobe whenever the ``clk`` edge that ended it was not an
-  ``aclk`` edge. The pin is still a flop output with the 3.3 ns output budget on ``clk``, and the chip times the path
-  from it to that register as a transfer from ``clk`` to ``aclk``.
-* ID reads 0x4F4C0101. Its byte 0 is the metal revision, 0 in releases 1.0 and 1.1 and 1 in release 1.2, so
-  firmware can tell which strobe it gets.
-
-What STOP, START and either reset do between the strobe's two cycles is in the specification (Olingo-CSE
-specification, section Subframe strobe and ID). In test mode the strobe's hold register is held clear, so scan
-capture sees the strobe as in release 1.1.
-
-Release 1.2 is a metal-only ECO on release 1.1's final layout, with spare cells that release 1.1 already placed. A
-spare ``sg13g2_dfrbp_1`` is the strobe's hold register, and spare ``nor2``, ``nand2`` and ``inv`` gates make the OR
-into the strobe flop and the hold register's reset term. The ID's decode of ``reg_addr[11:2]`` = 0 and the read
-access term are built from spare gates of the east strip's groups. No cell is added, removed, moved or resized. The
-hold register is not a scan flop and stays out of the chains. The new branches are routed on Metal2 and Metal3, each
-joined to a Metal2 or Metal3 shape of the net that it taps.
-
-Only Metal1, Metal2, Metal3, Via1 and Via2 change, so only their five masks differ from release 1.1's. Metal4,
-Metal5, TopMetal1 and their vias (Via3, Via4 and TopVia1) keep release 1.1's masks, and so does every layer below
-Metal1. The pins, the outline and the obstructions do not change, so the LEF abstract of release 1.2 is release
-1.1's, and the pin and supply tables above hold for both releases.
-
-``make eco-views`` writes release 1.2's views into ``build/eco/views/`` with the same view scripts that write
-release 1.1's into ``build/views/``, and stops unless its LEF equals release 1.1's byte for byte. Every other view
-is written from release 1.2's own layout and replaces release 1.1's. Sign-off times release 1.2 with both cell
-libraries in ``func``, ``shift`` and ``capture``, as it does release 1.1. In run R22 the worst func setup and hold
-are release 1.1's (+0.300 and +0.069 ns with the flow platform's library, +0.037 and +0.051 ns with the kit's), the
-new branches add 3,975 um of Metal2 and 2,688 um of Metal3, and the hold register's clock branch on the strobe
-flop's leaf net leaves ``subframe_strobe``'s output budget with +3.460 ns of slack with the kit's library, against
-+3.540 ns in release 1.1 (run record R22). The measured figures in the other sections are
-release 1.1's.
 
 Known limitations
 -----------------

@@ -3,8 +3,9 @@ Olingo-CSE interface
 
 This document gives everything that is seen at the ports and registers of ``olingo_cse``: the ports and their
 timing, the register map, the search as firmware runs it, resets, BIST and scan, and the outcome wherever two requests
-meet on one address or resource. A cycle is a ``clk`` cycle unless it says ``aclk``. Releases 1.1 and 1.2 differ
-at the ports and registers only in the width of ``subframe_strobe`` and in the ID value.
+meet on one address or resource. A cycle is a ``clk`` cycle unless it says ``aclk``. It describes release 2.0.
+Earlier releases differ from it at the ports and registers only in the width of ``subframe_strobe`` and in the ID
+value.
 
 Ports
 -----
@@ -24,8 +25,8 @@ port                                     dir   edge   function
 ``jd_out_valid``, ``jd_out_side[1:0]``   out   east   ``jd_in_valid`` and ``jd_in_side`` two cycles later
 ``s_axi_*``                              both  north  AXI4-Lite slave, 12-bit address, 32-bit data, on ``aclk``
 ``irq``                                  out   north  interrupt, active high, level
-``subframe_strobe``                      out   north  pulse at the detected SYNC_DL end, in tracking, one cycle
-                                                       wide in release 1.1 and two in release 1.2
+``subframe_strobe``                      out   north  pulse at the detected SYNC_DL end, in tracking, two cycles
+                                                       wide (one in releases 1.0 and 1.1)
 ``bist_en``                              in    south  BIST mode
 ``bist_sel[2:0]``                        in    south  SRAM select
 ``bist_men``, ``bist_wen``, ``bist_ren`` in    south  memory, write and read enable of the selected SRAM
@@ -77,8 +78,8 @@ writable register. ``awprot`` and ``arprot`` are ignored. Fields not listed read
 ======= =============== ===== =============================================================================
 offset  name            type  fields
 ======= =============== ===== =============================================================================
-0x000   ID              RO    [31:0] 0x4F4C0100 in releases 1.0 and 1.1, 0x4F4C0101 in release 1.2; [7:0] metal
-                              revision
+0x000   ID              RO    [31:0] 0x4F4C0100 in releases 1.0 and 1.1, 0x4F4C0101 in release 1.2 and
+                              0x4F4C0200 in release 2.0, [15:8] base-layer revision, [7:0] metal revision
 0x004   CAPABILITY      RO    [3:0] LANES, [15:8] sweep cycles ``ceil(256 / LANES)``, [23:16] codes (32)
 0x008   CONTROL         WO    [0] START, [1] STOP; reads 0
 0x00C   ACCUM           RW    [6:0] accumulation count ``N``, 1 to 85, reset 4
@@ -143,12 +144,17 @@ ends a capture or a midamble run and clears both SRAMs' valid flags. The quadran
 and BIST entry clear it.
 
 ``subframe_strobe`` rises in tracking whenever the chip with the detected index enters the window. It is high for
-one cycle in release 1.1 and for two consecutive cycles in release 1.2. Because ``aclk`` is ``clk`` divided by two
-and synchronous to it, a register on ``aclk`` samples every two-cycle pulse exactly once, whichever ``clk`` edge its
-own edge falls on. A one-cycle pulse is missed in one of the two alignments.
+two consecutive cycles in releases 1.2 and 2.0 and for one cycle in releases 1.0 and 1.1. Because ``aclk`` is
+``clk`` divided by two and synchronous to it, a register on ``aclk`` samples every two-cycle pulse exactly once,
+whichever ``clk`` edge its own edge falls on. A one-cycle pulse is missed in one of the two alignments.
 
-Firmware tells the releases apart by byte 0 of ID, the metal revision, which reads 0 in releases 1.0 and 1.1 and 1
-in release 1.2, and so knows whether it gets the one-cycle or the two-cycle strobe.
+Firmware tells the strobe width from ID[15:0], the base-layer and metal revisions read together:
+
+* 0x0101 or more (releases 1.2 and 2.0): two cycles.
+* 0x0100 (releases 1.0 and 1.1): one cycle.
+
+This rule replaces the one published with release 1.2, which looked at byte 0 alone. Byte 0 of release 2.0 is 0, so
+that rule would take release 2.0 for a one-cycle release.
 
 When requests meet
 ------------------
@@ -172,9 +178,9 @@ capture and the midamble unit at the swap       The unit reads the SRAM whose ca
 BIST against functional use                     BIST wins. Entering BIST ends any search or tracking (the engine
                                                 goes idle) and stops every functional SRAM access.
 START while a capture or the midamble unit runs Both are stopped. The SRAMs' valid flags are cleared.
-STOP, START or a reset during a strobe          In release 1.2 a STOP, a START or an AXI reset leaves the pulse
-                                                its two cycles. A core reset that asserts between them ends the
-                                                pulse after one (specification, section Subframe strobe and ID).
+STOP, START or a reset during a strobe          A STOP, a START or an AXI reset leaves the pulse its two cycles.
+                                                A core reset that asserts between them ends the pulse after one
+                                                (specification, section Subframe strobe and ID).
 =============================================== ================================================================
 
 Resets
@@ -244,5 +250,5 @@ flops, timed as inputs on ``clk`` like every other port. A test applies one capt
 a shift out. In functional mode ``test_mode`` and ``scan_en`` must be 0 and ``scan_out`` carries no defined data.
 The chain lengths are in the run records of the layout.
 
-In release 1.2 the strobe's hold register is in no chain and is held clear while ``test_mode`` is 1, so in capture
-the flop behind ``subframe_strobe`` takes the detection alone, as in release 1.1.
+The strobe's hold register is a scan flop in one of the chains like any other. In capture the flop behind
+``subframe_strobe`` takes the detection alone, as in every earlier release.

@@ -11,9 +11,9 @@ closed at 122.88 MHz at the slow corner (1.08 V, 125 C). Everything seen at the 
 the interface document (Olingo-CSE interface). This document gives the function bit by bit, the pipeline, the
 floorplan and the clocking.
 
-This document describes release 1.1. Release 1.2 is a metal-only change of release 1.1's layout, which widens the
-subframe strobe to two cycles and sets the metal revision in the ID register (section Subframe strobe and ID).
-Everything else is the same in both releases.
+This document describes release 2.0, a revision of every layer that lowers the power at the same function, clock,
+targets and footprint. Its function is release 1.2's. The subframe strobe is two cycles wide, where releases 1.0 and
+1.1 give one (section Subframe strobe and ID).
 
 Data flow
 ---------
@@ -248,29 +248,27 @@ Subframe strobe and ID
 
 ``subframe_strobe`` marks the detected SYNC_DL end in tracking. The detection term below is high in cycle ``t``, the
 cycle that follows the edge at which the chip with the detected index ``p`` enters the window, and the strobe flop
-takes it at edge ``t + 1``, the edge that ends that cycle. The strobe flop and, in release 1.2, the hold register
-``hold_q`` are cleared by the core reset:
+takes it at edge ``t + 1``, the edge that ends that cycle. The strobe flop and the hold register ``hold_q`` are
+cleared by the core reset alone:
 
 .. code-block:: text
 
    detected = chip_shift & tracking & (chip_index == p)
+   hold_q   <= detected
+   strobe_q <= detected | (hold_q & ~test_mode)
 
-   release 1.1:  strobe_q <= detected
-   release 1.2:  hold_q   <= detected                  (also held clear while test_mode = 1)
-                 strobe_q <= detected | hold_q
+The pin is high for two consecutive cycles, after edges ``t + 1`` and ``t + 2``. Release 1.2 gives the same pulse.
+Releases 1.0 and 1.1 have no hold register (``strobe_q <= detected``), and their pin is high for one cycle, after
+edge ``t + 1``. ``aclk`` is ``clk`` divided by two, with its rising edges on every second ``clk`` edge, so exactly
+one of the edges ``t + 2`` and ``t + 3`` is an ``aclk`` edge. A register on ``aclk`` therefore samples a two-cycle
+pulse exactly once in either alignment, while it misses a one-cycle pulse whenever ``t + 2`` is not an ``aclk`` edge.
 
-In release 1.1 the pin is high for one cycle, after edge ``t + 1``. In release 1.2 it is high for two consecutive
-cycles, after edges ``t + 1`` and ``t + 2``. ``aclk`` is ``clk`` divided by two, with its rising edges on every
-second ``clk`` edge, so exactly one of the edges ``t + 2`` and ``t + 3`` is an ``aclk`` edge. A register on ``aclk``
-therefore samples a two-cycle pulse exactly once in either alignment, while it misses a one-cycle pulse whenever
-``t + 2`` is not an ``aclk`` edge.
-
-The table gives the pulse when something else acts at edge ``t + 2``, between the two strobe cycles of release 1.2,
-and what happens in test mode. STOP and START count from the edge at which their CONTROL write is performed, and a
-reset from the edge at which its ``clk`` copy asserts. In release 1.1 the pulse ends at that edge in every case.
+The table gives the pulse when something else acts at edge ``t + 2``, between the two strobe cycles, and what
+happens in test mode. STOP and START count from the edge at which their CONTROL write is performed, and a reset from
+the edge at which its ``clk`` copy asserts. In releases 1.0 and 1.1 the pulse ends at that edge in every case.
 
 =============================== ================================================================ ==================
-case                            release 1.2                                                      release 1.1
+case                            release 2.0                                                      releases 1.0, 1.1
 =============================== ================================================================ ==================
 normal detection                Two cycles.                                                      One cycle.
 STOP at edge ``t + 2``          Two cycles, the second from ``hold_q``, which took the detection One cycle.
@@ -284,19 +282,19 @@ core reset at edge ``t + 2``    One cycle. Both registers are cleared just after
                                 register on ``aclk`` sees the pulse in one alignment only.
 AXI reset at edge ``t + 2``     Two cycles. The AXI reset clears only the AXI slave and the      One cycle.
                                 register bank's acknowledge.
-test mode, ``shift``            ``hold_q`` is held clear. The strobe flop shifts its chain.      The strobe flop
-                                                                                                 shifts its chain.
-test mode, ``capture``          ``hold_q`` is held clear. The strobe flop takes the detection    The strobe flop
-                                alone.                                                           takes the
+test mode, ``shift``            Both flops shift their chains, ``hold_q`` like any other scan    The strobe flop
+                                flop.                                                            shifts its chain.
+test mode, ``capture``          The strobe flop takes the detection alone, because ``test_mode`` The strobe flop
+                                masks the ``hold_q`` term. ``hold_q`` takes the detection.       takes the
                                                                                                  detection.
 =============================== ================================================================ ==================
 
-The core reset acts on a ``clk`` edge because its synchronizers assert it on one (section Clocks and resets). Test
-mode and the hold register are described in section Test.
+Release 1.2 behaves as release 2.0 in every functional case, and its strobe flop also takes the detection alone in
+test mode. The core reset acts on a ``clk`` edge because its synchronizers assert it on one (section Clocks and
+resets).
 
-Byte 0 of the ID register is the metal revision. It reads 0 in releases 1.0 and 1.1 and 1 in release 1.2, so
-firmware can tell which strobe width it gets. The whole value of each release is in the interface (section Register
-map).
+Byte 1 of the ID register is the base-layer revision and byte 0 the metal revision. Firmware tells the strobe width
+from ID[15:0], by the rule in the interface document (Olingo-CSE interface, sections Register map and Operation).
 
 Timing in the subframe
 ----------------------
@@ -355,8 +353,9 @@ mode every reset copy is replaced by its pin, so the tester controls the flops d
 each reset alone does are in the interface document.
 
 Clock gating is on ``clk`` only: the window (one gate per segment group), the lane stages and the combiner stages while
-no valid pair is in flight, and the midamble unit while idle. The gates' test enable is ``scan_en``. The SRAM dout
-registers are never gated off while BIST is active.
+no valid pair is in flight, and the midamble unit while idle. Release 2.0 adds gates to further register groups that
+hold their value in most cycles, to lower the power. Every gate is an ``sg13g2_slgcp_1`` inside ``cse_clock_gate``,
+and its test enable is ``scan_en``. The SRAM dout registers are never gated off while BIST is active.
 
 Test
 ----
@@ -377,11 +376,9 @@ The flops are swapped to scan flops after the floorplan and stitched by location
 chains balanced within 10%. No chain ends on a synchronizer's first stage. The pass-through flops are scanned with
 ours.
 
-In release 1.2 the strobe's hold register is a spare flop. It is not a scan flop and is in no chain. Its reset input
-is the core reset held low while ``test_mode`` is 1, so it reads 0 in shift and capture and the strobe flop captures
-the detection alone, as in release 1.1. A pattern cannot load a flop outside the chains. Left free in test mode, the
-hold register would take the detection term at every shift edge, and every capture of the strobe flop would read an
-unknown, so ATPG would lose the strobe's input logic and one scan-out bit would have to be masked in every pattern.
+The strobe's hold register is a scan flop in a chain like any other, cleared by the core reset alone, and scan shift
+passes through it. In test mode its term is masked at the strobe flop's input, so in capture the strobe flop takes
+the detection alone, as in every earlier release (section Subframe strobe and ID).
 
 Every SRAM has a BIST port that the chip's memory-test controller drives over the shared BIST bus (see the interface).
 ``A_CLK`` and ``A_BIST_CLK`` of each macro are one ungated net, so switching ``A_BIST_EN`` never makes a clock edge
@@ -445,13 +442,7 @@ inputs, so every input is tied low.
 
 The gates and tie cells are ``dont_touch``, so no repair takes them. The flops are not, because the clock tree
 builder stops on a ``dont_touch`` flop, and they are in no scan chain. The 220 spare cells are about 0.5% of the
-placed cells (44,621 placed cells in run R19).
-
-Release 1.2 uses one spare ``sg13g2_dfrbp_1`` as the strobe's hold register, with spare ``nor2``, ``nand2`` and
-``inv`` gates for the OR into the strobe flop and for the hold register's reset term. The ID's decode of
-``reg_addr[11:2]`` = 0 and its read access term are built from spare gates of the east strip's groups. The ECO
-chooses them by query, and run R22 used 17 cells: ``spare_20_9`` as the hold register, ``spare_13_0``, ``_1``,
-``_2`` and ``_5`` for the OR and the reset term, and twelve gates of groups 18 to 21 for the ID (run record R22).
+placed cells (44,621 placed cells in release 1.1, run R19).
 
 Power grid
 ----------
@@ -460,7 +451,8 @@ Metal1 follow-pin rails, TopMetal1 vertical straps over the whole core (the bloc
 horizontal straps over every SRAM to join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` to TopMetal1. Every rail meets
 every TopMetal1 strap of its net through a via stack, the rows next to the score SRAMs' pin edges included, and no
 Metal5 is used over the logic. There is no ring and nothing on TopMetal2, which belongs to the chip. Static IR drop
-stays within 3% per rail. The power estimated in the plan is 20 to 40 mW.
+stays within 3% per rail. The power estimated in the plan is 20 to 40 mW. Release 2.0's measured power follows in
+the integration notes (Olingo-CSE integration notes, section Power).
 
 Timing budgets
 --------------

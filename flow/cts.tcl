@@ -52,8 +52,10 @@ puts "Kept off the tree: [llength $sram_pins] SRAM clock pins and u_aclk_mux/u_m
 # Liberty limits every net to a fanout of 8, clocks included, so leaf clusters hold 8 sinks at most
 # and the trunk is buffered every 100 um. Non-default rules stay off, since repair_timing after
 # the tree can stop on them (ODB-0445). The dummy loads are left out because the builder finds no
-# layout for its dummy cell (CTS-0118).
+# layout for its dummy cell (CTS-0118). A leaf drives at most 8 clock pins within 60 um, about 45 fF,
+# so leaves are buf_4: the builder's default, buf_8, took a third of the clock network's power.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -balance_levels -repair_clock_nets -apply_ndr none \
   -dont_use_dummy_load

@@ -84,6 +84,37 @@ foreach inst [$block getInsts] {
 if {$selects != [llength [lsearch -all -regexp [lmap group [$block getGroups] {$group getName}] {^lane\d+$}]]} {
   error "found $selects lane select registers, expected one in each lane"
 }
+
+# CLOCK GATES
+# A gate's output net has hundreds of sinks, which the placer weighs lightly, so gates were left up to 600 um
+# from their registers with the enable logic. Each gate moves to the centre of its registers, so that the
+# tree below it starts among them and its idle branches carry no long wire.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "clock gate [$inst getName] drives no register"
+  }
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  puts [format "%s moved %.0f um to the centre of its %d registers" [$inst getName] \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}] [llength $xs]]
+  incr gates
+}
+puts "Clock gates placed: $gates"
 write_db $::env(FLOW_BUILD)/global_place.odb
 
 # SCAN STITCHING

@@ -35,7 +35,7 @@ TIMING_RECORDS = $(foreach mode,$(RECORD_MODES),$(call record_names,records-timi
 CLOCK_RECORDS = $(call record_names,records-clock-tree-)
 CROSSING_RECORDS = $(call record_names,records-crossing-hold-)
 
-.PHONY: records-timing records-clock records-route records-place $(TIMING_RECORDS) $(CLOCK_RECORDS) \
+.PHONY: records-timing records-clock records-route records-place records-power $(TIMING_RECORDS) $(CLOCK_RECORDS) \
   $(CROSSING_RECORDS)
 
 records-timing: $(TIMING_RECORDS)
@@ -68,3 +68,13 @@ records-place:
 	mkdir -p $(RECORDS)
 	ODB_FILE=$(BUILD)/place.odb PNG_FILE=$(RECORDS)/place.png REGIONS_FILE=$(RECORDS)/place_regions.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/place_png.tcl
+
+# Workload power by group, clock network part, unit and clock gate, from the power check's per-instance table
+# in each configuration's sign-off folder. SIGNOFF_OUT names the folder that holds them.
+SIGNOFF_OUT ?= build/signoff
+records-power:
+	mkdir -p $(RECORDS)
+	openroad -python -no_init -exit scripts/power_breakdown.py --signoff $(SIGNOFF_OUT)/$(DESIGN_NAME) \
+	  --out $(RECORDS)/power_platform --label "platform library"
+	openroad -python -no_init -exit scripts/power_breakdown.py --signoff $(SIGNOFF_OUT)/$(DESIGN_NAME)-kitlib \
+	  --out $(RECORDS)/power_kit --label "kit library"

@@ -34,7 +34,7 @@ $(call stamp,views,$(VIEWS_KEY)): $(call stamp,finish,$(FINISH_KEY))
 # The views against each other and against the layout. The target has no prerequisite, so it never starts a build
 # and judges whatever the folder holds.
 CHECK_VIEWS_WORK ?= build/checks/views
-CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py $(VIEWS) --work $(CHECK_VIEWS_WORK)
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py $(VIEWS) --work $(CHECK_VIEWS_WORK) --lef-sha256 flow/release-1.1-lef.sha256
 
 check-views:
 	$(CHECK_VIEWS)

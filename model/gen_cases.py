@@ -307,6 +307,8 @@ def cases():
         # loads the midambles after capture 0, so captures 1 to 4 carry S2.
         Case("multipath", 15, position=1000, code=4, phase=0, midamble=1, quadrants=[1] + list(model.S2), shift=3,
              paths=[Path(), Path(3, 0.85j, 1.15j)], multiframe="S2"),
+        # Three subframes per decision, for the extra bench: the design's bench runs every case at ACCUM 1.
+        Case("accum_3", 16, position=2000, code=13, phase=0, midamble=2, quadrants=[2], accum=3),
     ]
     return listed
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import hashlib
 import os
 import re
 import subprocess
@@ -741,6 +742,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", nargs="?", default="build/views")
     parser.add_argument("--work", default="build/checks/views")
+    parser.add_argument("--lef-sha256", help="checksum file of the LEF that this release must keep")
     args = parser.parse_args()
     start = time.time()
     views = Path(args.views)
@@ -759,6 +761,15 @@ def main():
             check_views(files, views, work)
         except (Unreadable, OSError, RuntimeError, ValueError, KeyError, IndexError) as error:
             check("views readable", False, str(error))
+
+    # Drop-in: the chip keeps the abstract of the release that it was laid out with.
+    if args.lef_sha256:
+        kept = Path(args.lef_sha256)
+        expected = kept.read_text().split()[0] if kept.is_file() else ""
+        actual = hashlib.sha256(files[".lef"].read_bytes()).hexdigest() if files[".lef"].is_file() else ""
+        check("LEF kept", bool(expected) and actual == expected,
+              f"equals {kept.name}" if actual == expected and expected else
+              f"LEF {actual[:16] or 'missing'} differs from {kept.name} ({expected[:16] or 'unreadable'})")
 
     failed = results.count(False)
     print(f"check-views: {len(results)} items, {failed} failed, {time.time() - start:.0f} s")

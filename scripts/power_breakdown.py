@@ -377,7 +377,8 @@ def main():
     mw = lambda watts: f"{watts * 1e3:.3f}"
     lines = []
     lines.append(f"Workload power breakdown {args.label}".rstrip())
-    lines.append(f"Sign-off output: {os.path.abspath(root)}")
+    lines.append("Written by scripts/power_breakdown.py from the power check's per-instance table")
+    lines.append(f"Sign-off output: {os.path.basename(os.path.normpath(root))}")
     lines.append(f"Total of the per-instance table: {mw(grand)} mW")
     lines.append("")
     lines.append("BY GROUP (mW)")

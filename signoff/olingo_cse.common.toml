@@ -62,3 +62,11 @@ from = ["rst_n", "aresetn"]
 modes = ["shift", "capture"]
 reason = "In test mode (shift and capture) the reset synchronizers are bypassed, so the tester drives both resets straight to their flops as inputs timed on clk."
 
+# EXTRA BENCHES
+# Two cases that the design's bench leaves out, each a tracking run to the first quadrant: PHASE read after BIST
+# with no START in between (STOP must keep the quadrant and BIST entry must clear it), and a search at ACCUM 3,
+# whose decisions come every third subframe.
+[[extra_bench]]
+top = "olingo_cse_bist_clear_tb"
+files = ["tb/axi_lite_master.sv", "tests/olingo_cse_bist_clear_tb.sv"]
+plusargs = ["+case=wrap_959", "+case=accum_3"]

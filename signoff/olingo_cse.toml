@@ -147,6 +147,15 @@ says = "FAIL slow SPEF on the view netlist"
 release = true
 needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
 
+# the abstract kept from release 1.1
+[[fault]]
+name = "views_lef_changed"
+build = "python3 tests/faults/views_lef_changed.py"
+command = "make check-views"
+says = "differs from release-1.1-lef.sha256"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
+
 # timing model against the layout
 [[fault]]
 name = "views_arc_scale"
