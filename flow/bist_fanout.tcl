@@ -168,6 +168,19 @@ foreach sram [concat $score_srams $capture_srams] {
   }
   set name [string map {/ _} [$sram getName]]_bist_men
   if {$sram in $capture_srams} {
+    # The enable's gate in the readback unit, an sg13g2_nor4_2, reached the channel buffer 450 um
+    # away with 1.3 ns of slew (R23), so a buffer beside the gate drives that wire.
+    set gate NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set gate [$other getInst]
+      }
+    }
+    if {$gate eq "NULL"} {
+      error "[$sram getName]'s BIST enable has no driver"
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set net [place_bist_buffer $block ${name}_gate $bist_buffer_master $net $gate_x $gate_y]
     set net [place_bist_buffer $block ${name}_channel $bist_buffer_master $net $strip_x $channel_y]
     set net [place_bist_buffer $block ${name}_band $bist_buffer_master $net $strip_x $band_y]
   }

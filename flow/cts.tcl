@@ -230,6 +230,69 @@ proc pin_arrival {name clock corner} {
   return [expr {[dict get $times $clock $corner] * 1e9}]
 }
 
+# FREE-RUNNING REGISTERS
+# The builder counts each gate's subtree into the delay that it balances at the gate's clock pin, yet it left the
+# registers on the free-running branch about 0.5 ns ahead of those behind gates (R23). Most port registers are on
+# that branch, and the port budgets count from the mean arrival of all registers, where they must lie within 0.3 ns.
+# A chain of buffers at the root of the free-running branch brings its mean arrival to 0.25 ns after that of the
+# gated registers, at the slow corner. The port registers on that branch spread over 0.45 ns, and the SRAMs are
+# clocked up to 0.5 ns ahead of their read registers, so both then lie within reach of the mean.
+proc branch_means {} {
+  global block
+  lassign [::clock_arrival::measure clk] name pins means
+  set free {}
+  set gated {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "[get_full_name $pin] has no pin in the database"
+    }
+    if {[trunk_of [$iterm getNet]] eq "NULL"} {
+      lappend gated [expr {[dict get $corners slow] * 1e9}]
+    } else {
+      lappend free [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  if {[llength $free] == 0 || [llength $gated] == 0} {
+    error "found [llength $free] free-running and [llength $gated] gated registers on clk"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] [llength $free] \
+    [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] [llength $gated]]
+}
+
+set free_root [$block findNet clk_regs]
+if {$free_root eq "NULL" || [driver_of $free_root] eq "NULL"} {
+  error "the builder wrote no net clk_regs for the free-running registers"
+}
+set free_master [[ord::get_db] findMaster sg13g2_buf_8]
+lassign [[[driver_of $free_root] getInst] getLocation] free_x free_y
+set free_net $free_root
+set free_chain 0
+lassign [branch_means] free_mean free_count gated_mean gated_count
+puts [format "free-running registers %d at %.3f ns, gated registers %d at %.3f ns, before the chain" \
+  $free_count $free_mean $gated_count $gated_mean]
+while {$gated_mean + 0.25 - $free_mean > 0.05 && $free_chain < 12} {
+  set buffer [odb::dbInst_create $block $free_master free_delay_$free_chain]
+  set net [odb::dbNet_create $block free_delay_net_$free_chain]
+  $net setSigType CLOCK
+  foreach iterm [$free_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $free_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $free_x $free_y
+  $buffer setPlacementStatus PLACED
+  set free_net $net
+  incr free_chain
+  estimate_parasitics -placement
+  lassign [branch_means] free_mean free_count gated_mean gated_count
+}
+puts [format "free-running delay chain of %d buffers, free-running registers at %.3f ns, gated at %.3f ns" \
+  $free_chain $free_mean $gated_mean]
+
 # Candidate taps, with the timing graph brought up to date first
 sta::worst_slack_cmd max
 set taps {}
