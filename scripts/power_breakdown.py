@@ -172,17 +172,19 @@ def main():
     sinks = collections.defaultdict(list)       # net -> [(instance, pin, kind)]
     clock_nets = {}                             # net name -> net
     queue = []
+    depth = {}                                  # net -> clock cells passed from the port
     for port in ("clk", "aclk"):
         bterm = block.findBTerm(port)
         if bterm is None or bterm.getNet() is None:
             fail(f"no clock port {port}")
-        queue.append(bterm.getNet())
+        queue.append((bterm.getNet(), 0))
     seen = set()
     while queue:
-        net = queue.pop()
+        net, level = queue.pop(0)
         if clean(net.getName()) in seen:
             continue
         seen.add(clean(net.getName()))
+        depth[clean(net.getName())] = level
         clock_nets[clean(net.getName())] = net
         for iterm in net.getITerms():
             if iterm.isOutputSignal():
@@ -201,7 +203,7 @@ def main():
                 sinks[clean(net.getName())].append((clean(inst.getName()), master, pin, "gate"))
                 if pin == "CLK":
                     clock_insts[clean(inst.getName())] = "gate"
-                    queue.append(inst.findITerm("GCLK").getNet())
+                    queue.append((inst.findITerm("GCLK").getNet(), level + 1))
                 continue
             if master.startswith("sg13g2_antenna"):
                 continue
@@ -212,7 +214,7 @@ def main():
                 clock_insts[clean(inst.getName())] = "buffer"
                 for out in inst.getITerms():
                     if out.isOutputSignal() and out.getNet() is not None:
-                        queue.append(out.getNet())
+                        queue.append((out.getNet(), level + 1))
                 continue
             sinks[clean(net.getName())].append((clean(inst.getName()), master, pin, "logic"))
 
@@ -260,6 +262,7 @@ def main():
             return head
         return head
 
+    register_levels = collections.defaultdict(list)
     registers = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
@@ -273,6 +276,8 @@ def main():
                 break
         gate = gate_above(clock) if clock is not None else None
         registers.append((clean(inst.getName()), master, gate))
+        if clock is not None and clean(clock.getName()) in depth:
+            register_levels["gated" if gate else "free-running"].append(depth[clean(clock.getName())])
 
     # GROUPS
     def group_of(name, cell):
@@ -399,6 +404,11 @@ def main():
     lines.append(f"tree buffers {split_count['tree buffers']}, clock gates {split_count['clock gates']}, "
                  f"register clock pins {sink_count['register']}, clock nets {len(clock_nets)}, "
                  f"clock wire {clock_wire_um:.0f} um")
+    for kind in ("free-running", "gated"):
+        levels = register_levels.get(kind, [])
+        if levels:
+            lines.append(f"{kind} registers {len(levels)}: clock cells from the port {min(levels)} to {max(levels)}, "
+                         f"mean {sum(levels) / len(levels):.1f} (gate and clock mux included)")
     lines.append("")
     lines.append("BY UNIT (mW)")
     lines.append(f"{'unit':<26}{'cells':>7}{'regs':>6}{'gated':>7}{'seq':>9}{'comb':>9}{'clock':>9}{'macro':>8}"

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
-// Quadrant history against STOP and BIST. A tracking run leaves a quadrant in PHASE, STOP keeps it, and BIST entry
-// clears it with no START in between.
+// Quadrant history against STOP and BIST. A tracking run on the case named by +case leaves a quadrant in PHASE, STOP
+// keeps it, and BIST entry clears it with no START in between.
 module olingo_cse_bist_clear_tb;
 
   // REGISTER MAP
