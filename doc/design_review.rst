@@ -3,7 +3,7 @@ Olingo-CSE design review
 
 The plan was reviewed against the requirements before design work started, by working concrete cases through it:
 ordinary operation, limits and mode changes, the timing budgets, and the kit's views. A second review later added
-R17 to R19, the plan of release 1.1 added R20 to R23, and the plan of release 1.2 added R24 to R27. Each row gives
+R17 to R19, the plan of release 1.1 added R20 to R23, the plan of release 1.2 added R24 to R27, and the plan of release 2.0 added R28 to R31. Each row gives
 the failing case, its severity, the fix that the plan took, and the test or run that covers it. Bench runs are
 named by their ``+test`` value. Layout runs are written "run R19" and the like, so that they are not taken for rows.
 
@@ -212,6 +212,46 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        captures the detection alone, as in release 1.1.
      - The patched testbench's test-mode strobe case (bench ``midamble``, a one-cycle strobe in test mode) and
        sign-off's equivalence in functional mode, in run R22.
+   * - R28
+     - The interface of release 1.2 tells firmware to read the strobe width from ID byte 0 (0 in releases 1.0 and
+       1.1, 1 in 1.2). Release 2.0 reads 0x4F4C0200, so byte 0 is 0 while the strobe is two cycles wide, and
+       firmware written to that rule takes the one-cycle path on every 2.0 part. CAPABILITY cannot carry a flag,
+       since the bench fails on any set bit in its unused fields.
+     - serious
+     - The rule covers the whole revision field: two cycles when ID[15:0] is 0x0101 or more, one cycle at 0x0100.
+       The interface and the integration notes state it in place of release 1.2's sentence.
+     - The bench's ID check at 0x4F4C0200 (bench ``registers``) with the two-cycle strobe checks in every run,
+       in run RELEASE; the interface (section Operation) and the integration notes (section Release 2.0).
+   * - R29
+     - Folding in release 1.2's patch keeps the hold register's reset ``rst_n & ~test_mode``. The scan swap makes
+       it a scan flop and stitches it, and in shift ``test_mode`` is 1, so its reset is held, it reads 0, and
+       every bit behind it in that chain shifts out as 0. The scan shift check fails, and dropping the clear
+       fails the bench's test-mode case.
+     - serious
+     - The hold register is cleared by the core reset alone, and the test-mode clear moves to the strobe flop's
+       input: ``strobe_q <= detected | (hold_q & ~test_mode)``.
+     - The own scan shift simulation through all eight chains on the final netlist, the bench's test-mode strobe
+       case and sign-off's equivalence, in run RELEASE.
+   * - R30
+     - Gating the SRAM read registers adds enables whose stuck-on mutants can be neither caught (the SRAM model
+       holds its output between reads) nor proved equivalent (the proof cuts out the macro, so its output is
+       free). With the bench locked, each is a survivor for good against bars with room for two (all modules)
+       and three (control).
+     - serious
+     - The SRAM read registers stay on the free-running clock. The breakdown of run R23 puts them at about
+       1.9 mW of the 31.3 mW that remain, and the goal is met without them. Sign-off's mutants check ran on the
+       gated RTL before any layout, and each mutant on a new enable is recorded; the two that survived got cases
+       in an extra bench.
+     - Mutants on the gated RTL (28 of 30, 17 of 20 in control, from the design's bench alone) and the run
+       record of the power work, section Mutants; run RELEASE.
+   * - R31
+     - The lock holds one set. Once it holds release 2.0's bench and power goal, a rebuild of release 1.2 from
+       its commit fails the lock check, and its 39 mW fails the 33.0 mW goal, so no earlier release can be signed
+       off again for a later metal fix.
+     - serious
+     - Each release's locked set is kept outside this repository with the release and restored for any later
+       job on that release. The README names the commit that rebuilds each release.
+     - Not covered by a run of this repository. The README's release list (7bc9d06, 45339ef, 4e9549f).
 
 Release 1.1
 -----------

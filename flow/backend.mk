@@ -13,7 +13,7 @@ BACKEND_OPENROAD = $(OPENROAD)
 
 CTS_KEY := $(call stage_key,flow/cts.tcl flow/bist_fanout.tcl $(SDC_FILE) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS),$(PLACE_KEY))
 ROUTE_KEY := $(call stage_key,flow/route.tcl,$(CTS_KEY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-ECO_KEY := $(call stage_key,flow/eco.tcl flow/fences.tcl flow/extract.tcl constraints/test.sdc $(PLATFORM_DIR)/rcx_patterns.rules,$(ROUTE_KEY))
+ECO_KEY := $(call stage_key,flow/eco.tcl flow/backend.mk flow/fences.tcl flow/extract.tcl constraints/test.sdc $(PLATFORM_DIR)/rcx_patterns.rules,$(ROUTE_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl scripts/layout_png.tcl $(GDS_FILES) \
   $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,$(ECO_KEY))
 
@@ -38,7 +38,8 @@ $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 
 # ECO
 # Timing and design-rule misses left after routing are repaired on the extracted wires, first in mode
-# func, then hold in the scan modes shift and capture, each with its own extraction and incremental route.
+# func, then hold in the scan modes shift and capture, then func setup alone once more, each with its own
+# extraction and incremental route.
 eco: $(call stamp,eco,$(ECO_KEY))
 
 $(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
@@ -55,8 +56,12 @@ $(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
 	ODB_FILE=$(BUILD)/eco_shift.odb SPEF_STEM=$(BUILD)/eco_shift \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/extract_eco_shift.log flow/extract.tcl
 	ECO_MODE=capture TEST_SCAN_EN=0 ECO_SDC=constraints/test.sdc ECO_INPUT=$(BUILD)/eco_shift.odb \
-	  ECO_SPEF=$(BUILD)/eco_shift ECO_OUTPUT=$(BUILD)/eco.odb \
+	  ECO_SPEF=$(BUILD)/eco_shift ECO_OUTPUT=$(BUILD)/eco_capture.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/eco_capture.log flow/eco.tcl
+	ODB_FILE=$(BUILD)/eco_capture.odb SPEF_STEM=$(BUILD)/eco_capture \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/extract_eco_capture.log flow/extract.tcl
+	ECO_MODE=final ECO_SDC=$(SDC_FILE) ECO_INPUT=$(BUILD)/eco_capture.odb ECO_SPEF=$(BUILD)/eco_capture \
+	  ECO_OUTPUT=$(BUILD)/eco.odb $(BACKEND_OPENROAD) -log $(BUILD)/eco_final.log flow/eco.tcl
 	test -s $(BUILD)/eco.odb
 	touch $@
 

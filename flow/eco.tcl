@@ -1,6 +1,13 @@
 # DESIGN
 read_db $::env(ECO_INPUT)
 set mode $::env(ECO_MODE)
+
+# The last pass, final, repairs func setup alone, after the hold buffers of the scan modes. Those went onto paths
+# that func also times, and one AXI read path from reg_ack missed setup by 0.023 ns with the kit's library (R24).
+set final [expr {$mode eq "final"}]
+if {$final} {
+  set mode func
+}
 define_corners slow fast
 foreach lib $::env(KIT_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -75,7 +82,11 @@ set margin 0.05
 set setup_margin 0.15
 set design_rules_met [expr {$mode ne "func"
   || ([sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0)}]
-if {[worst_slack $mode] >= $margin && $design_rules_met} {
+set worst [worst_slack $mode]
+if {$final} {
+  set worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+}
+if {$worst >= $margin && $design_rules_met} {
   puts "Mode $mode needs no ECO"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit
@@ -95,7 +106,7 @@ global_route -start_incremental
 # Each SRAM clock buffer hangs on a net of the balanced tree, up to 600 um from its driver, and two on one net
 # made its other sinks late: three SRAM dout registers reached 0.524 ns of port skew against the 0.5 allowed
 # (R16). The tap nets' drivers are upsized, so the added wire costs their sinks less.
-if {$mode eq "func"} {
+if {$mode eq "func" && !$final} {
   set strong [[ord::get_db] findMaster sg13g2_buf_16]
   foreach inst [$block getInsts] {
     if {![string match *_clock_buffer [$inst getName]]} {
@@ -111,13 +122,76 @@ if {$mode eq "func"} {
   }
 }
 
-if {$mode eq "func"} {
+if {$mode eq "func" && !$final} {
   repair_design -slew_margin 20 -cap_margin 20
+}
+
+# SLEW ON THE EXTRACTED WIRES
+# repair_design sizes the nets from this session's own global route, which misses detours that only the detailed
+# router takes: a score net of 290 um between its pins routed 859 um round the score bank and kept 2.89 ns of slew
+# against 2.51 (R24). Every net that still breaks the slew limit on the extracted wires gets a buf_8 beside its
+# driver, which then drives the whole wire.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  return $pins
+}
+
+if {$mode eq "func" && !$final} {
+  set slew_nets {}
+  foreach pin [slew_violators] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "slew violator $pin has no net in the database"
+    }
+    lappend slew_nets [$iterm getNet]
+  }
+  set slew_buffers 0
+  foreach net [lsort -unique $slew_nets] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "slew violator net [$net getName] has no driver"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name slew_buffer_$slew_buffers
+    incr slew_buffers
+  }
+  puts "Slew buffers on extracted wires: $slew_buffers"
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 }
-repair_timing -hold -hold_margin $margin
-if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_last_gasp
+if {$final} {
+  # The hold buffers stay as they are, since this session times func alone.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_last_gasp
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+} else {
+  repair_timing -hold -hold_margin $margin
+  if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_last_gasp
+  }
 }
 
 source $::env(FLOW_SCRIPTS)/fences.tcl
