@@ -4,9 +4,9 @@ Olingo-CSE integration notes
 Olingo-CSE is one flat hard macro of 2085.12 x 1402.38 um in IHP SG13G2, with six RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs, closed at 122.88 MHz at the slow corner. These notes give what the modem's top level must provide to the
 block and what it gets back. The ports, the registers and the timing at the ports are in the interface document
-(Olingo-CSE interface). They describe release 2.0. Its layout has not been measured yet, so the measured figures
-below are release 1.1's, from run R19 and the views that ``make views`` wrote from it. Release 2.0's figures will
-replace them once measured.
+(Olingo-CSE interface). They describe release 2.0. Measured figures are from run R26 and the views that ``make
+views`` wrote from it. Run R27, the release run, rebuilt the same layout from an empty build folder, with the same
+final DEF and netlist.
 
 Every stage of the flow, from synthesis to the views, repairs and times with the kit's cell library in
 ``$PDK_ROOT``, revision 0.1.4, and the timing views are written with it. Sign-off times the layout twice, once with
@@ -59,36 +59,39 @@ The port budgets of the interface count from the mean clock arrival at the block
 after the block's own insertion delay. The chip adds that delay when it budgets its side of a port path. The Liberty
 views carry it as clock tree path arcs of both clock ports.
 
-The table gives release 1.1's insertion delay of each clock from its pin, in mode ``func`` with the specification's
-``sg13g2_buf_4`` driving each clock pin and the 5% derates (``make records-clock`` on R19's final database, with the
+The table gives release 2.0's insertion delay of each clock from its pin, in mode ``func`` with the specification's
+``sg13g2_buf_4`` driving each clock pin and the 5% derates (``make records-clock`` on R26's final database, with the
 kit's cell library). Each range runs from the earliest early arrival to the latest late one. Port registers are the
-flops at the far end of every timed path from or to that port group.
+flops at the far end of every timed path from or to that port group. Release 2.0's tree is about 0.5 ns deeper than
+release 1.1's (``clk`` at its registers 2.085 to 3.010 ns at slow in R19), so the chip must take the delays from
+release 2.0's Liberty views.
 
 ============================================ ================== ==================
 insertion delay (ns)                         slow               fast
 ============================================ ================== ==================
-``clk`` at its registers (5,469)             2.085 to 3.010     0.888 to 1.319
-``clk`` at the SRAM clock pins (6)           2.010 to 2.579     0.887 to 1.136
-``clk`` at the ``rx_*`` registers            2.262 to 2.717     0.967 to 1.155
-``clk`` at the ``jd_in_*`` registers         2.242 to 2.717     0.947 to 1.155
-``clk`` at the ``jd_out_*`` registers        2.263 to 2.715     0.967 to 1.153
-``clk`` at the ``irq``, strobe registers     2.332 to 2.643     0.990 to 1.130
-``clk`` at the ``bist_dout`` registers       2.321 to 2.880     0.989 to 1.250
-``aclk`` at its registers (115)              2.311 to 2.637     0.990 to 1.142
-``aclk`` at the ``s_axi_*`` registers        2.311 to 2.637     0.990 to 1.141
-``aclk`` less ``clk`` at crossing registers  -0.049 to +0.190   -0.012 to +0.081
+``clk`` at its registers (5,471)             2.596 to 3.760     1.111 to 1.607
+``clk`` at the SRAM clock pins (6)           2.401 to 2.978     1.041 to 1.321
+``clk`` at the ``rx_*`` registers            2.880 to 3.302     1.227 to 1.413
+``clk`` at the ``jd_in_*`` registers         2.717 to 3.437     1.159 to 1.502
+``clk`` at the ``jd_out_*`` registers        2.806 to 3.437     1.201 to 1.502
+``clk`` at the ``irq``, strobe registers     2.874 to 3.244     1.222 to 1.385
+``clk`` at the ``bist_*`` input registers    2.401 to 3.426     1.041 to 1.506
+``clk`` at the ``bist_dout`` registers       2.992 to 3.530     1.292 to 1.542
+``aclk`` at its registers (115)              2.986 to 3.388     1.278 to 1.463
+``aclk`` at the ``s_axi_*`` registers        2.986 to 3.388     1.278 to 1.463
+``aclk`` less ``clk`` at crossing registers  -0.147 to +0.203   -0.071 to +0.098
 ============================================ ================== ==================
 
 The crossings meet hold over the whole window with ideal drivers on both clock pins, as the Liberty views assume.
-The crossing-hold records of R19 set the window as the source latency of ``aclk``, at 0 and at 1.0 ns, with no
-driving cell and no transition at the clock pins. Release 1.1's worst hold slack at the fast corner over both ends of
-the window:
+The crossing-hold records of R26 set the window as the source latency of ``aclk``, at 0 and at 1.0 ns, with no
+driving cell and no transition at the clock pins. The worst hold slack at the fast corner over both ends of the
+window:
 
 =========================== ===================== =====================
 crossing hold, fast (ns)    kit's library         platform's library
 =========================== ===================== =====================
-``clk`` to ``aclk``         +0.056                +0.091
-``aclk`` to ``clk``         +0.194                +0.227
+``clk`` to ``aclk``         +0.065                +0.110
+``aclk`` to ``clk``         +0.168                +0.210
 =========================== ===================== =====================
 
 Resets
@@ -138,7 +141,7 @@ database, which must agree pin for pin:
 .. code-block:: text
 
    openroad -python -no_init -exit scripts/integration_tables.py build/views/olingo_cse.lef \
-     --odb build/flow/6_final.odb --run R19 -o doc/integration_tables.rst
+     --odb build/flow/6_final.odb --run R26 -o doc/integration_tables.rst
 
 Supplies
 --------
@@ -153,8 +156,8 @@ lines below, inside the span that all straps of a net share. The kit's rules all
    :end-before: .. end of generated tables
 
 The block's share of the chip's IR drop budget is the specification's 3% of the supply per rail. Sign-off's ir check
-measured 0.068% (0.81 mV) on VDD and 0.096% (1.15 mV) on VSS on release 1.1 in R19, with the flow platform's
-library (0.82 mV and 1.16 mV with the kit's). That check feeds a net over its block pins on their highest layer, so
+measured 0.074% (0.89 mV) on VDD and 0.102% (1.22 mV) on VSS on release 2.0 in R26, with the flow platform's
+library (0.89 mV and 1.22 mV with the kit's). Release 1.1 measured 0.81 and 1.15 mV in R19. That check feeds a net over its block pins on their highest layer, so
 it takes every TopMetal1 strap as an ideal supply over its whole length (27 VDD and 28 VSS straps). The drop along
 the straps between the chip's via rows and in the chip's own grid is not in the figure, and the chip's analysis must
 add it. The current behind the figure is the workload's power at the typical corner (1.2 V, 25 C), so the figure is
@@ -163,9 +166,11 @@ an estimate.
 Power
 -----
 
-The power of release 1.1 on the workload is 39.0 mW in R19, 12.4 mW of it in the clock network (39.6 and 12.6 mW
-with the kit's library), at the typical corner only and without the SRAM accesses (see Known limitations). It is an
-estimate. Release 2.0's figure, measured in the same way, will be given in this section.
+The power of release 2.0 on the workload is 31.5 mW in R26, 9.7 mW of it in the clock network (32.0 and 9.8 mW with
+the kit's library), at the typical corner only and without the SRAM accesses (see Known limitations). It is an
+estimate. Release 1.1 gave 39.0 mW (39.6 mW with the kit's library) measured in the same way, so the chip's supply
+current on the block falls by about a fifth. Its split is in the specification (Olingo-CSE specification, section
+Power).
 
 Release 2.0 adds clock gates to register groups that hold their value in most cycles. Every gate is an
 ``sg13g2_slgcp_1`` inside the block's clock-gate wrapper, and ``scan_en`` is its test enable, so every gate is open
@@ -223,8 +228,8 @@ Scan test runs on ``clk`` alone, at up to 50 MHz, with ``test_mode`` = 1. ``scan
 block times ``rst_n`` and ``aresetn`` as inputs on ``clk``, since the reset synchronizers are bypassed. In functional
 mode both pins must be 0, and ``scan_out`` carries no defined data.
 
-The eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of ``clk``. In release 1.1 they
-hold 5,584 flops, the pass-through's included. Their lengths in R19:
+The eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of ``clk``, and hold 5,586 flops,
+the pass-through's and the strobe's hold register included. Their lengths in R26:
 
 ===== ================== ================== ========
 chain in                 out                flops
@@ -232,11 +237,11 @@ chain in                 out                flops
 0     ``scan_in[0]``     ``scan_out[0]``    698
 1     ``scan_in[1]``     ``scan_out[1]``    698
 2     ``scan_in[2]``     ``scan_out[2]``    698
-3     ``scan_in[3]``     ``scan_out[3]``    698
+3     ``scan_in[3]``     ``scan_out[3]``    699
 4     ``scan_in[4]``     ``scan_out[4]``    698
 5     ``scan_in[5]``     ``scan_out[5]``    698
 6     ``scan_in[6]``     ``scan_out[6]``    698
-7     ``scan_in[7]``     ``scan_out[7]``    698
+7     ``scan_in[7]``     ``scan_out[7]``    699
 ===== ================== ================== ========
 
 A capture runs like this:
@@ -248,12 +253,11 @@ A capture runs like this:
 4. Drive ``scan_en`` high again and shift the result out.
 
 During capture the tester drives ``rst_n`` and ``aresetn`` as pattern inputs, within the 40% budget like every other
-input. Sign-off times capture at both corners with both cell libraries. In R19 the worst capture slack of release
-1.1 is +4.805 ns in setup (slow) and +0.051 ns in hold (fast), both with the kit's library.
+input. Sign-off times capture at both corners with both cell libraries. In R26 the worst capture slack is +4.802 ns
+in setup (slow) and +0.051 ns in hold (fast), both with the kit's library.
 
-The chains are stitched at placement, so release 2.0's layout has chain lengths of its own. Its chains also hold the
-strobe's hold register, a scan flop like any other, through which scan shift passes. In capture the strobe flop
-takes the detection alone, as in every earlier release.
+The strobe's hold register is a scan flop like any other, through which scan shift passes. In capture the strobe
+flop takes the detection alone, as in every earlier release.
 
 Views
 -----
@@ -297,7 +301,7 @@ keeps the fast clock-to-output.
      - ``flow/views_corner.tcl`` with ``VIEWS_CORNER=fast``
 
 The GDS holds the layout of every standard cell and SRAM that the block instantiates, which ``make check-views``
-checks (51 cell types and 44,627 instances in release 1.1's views of R19). Eight cells inside the SRAM layout are
+checks (51 cell types and 45,381 instances in release 2.0's views of R26). Eight cells inside the SRAM layout are
 empty, because the kit's SRAM layout
 ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds`` holds them empty too:
 ``RM_IHPSG13_1P_BITKIT_16x2_`` followed by ``CORNER``, ``EDGE_TB``, ``LE_con_corner``, ``LE_con_edge_lr``,
@@ -323,19 +327,19 @@ Timing views against the layout
 budgets at its ports, once with the Liberty view and once with the block's netlist and SPEF, at each corner in a
 session of its own. Both models get the same constraints, with propagated clocks and the budgets counted from the
 clock edge at the port, so the absolute slacks are not sign-off figures. The table gives the Liberty view's slack
-less the netlist's, over every port of an interface (release 1.1's views of R19). A negative difference means that
+less the netlist's, over every port of an interface (release 2.0's views of R26). A negative difference means that
 the view is pessimistic.
 
 ================================ ====================== ====================== ====================== ======================
 interface                        setup, slow (ns)       hold, slow (ns)        setup, fast (ns)       hold, fast (ns)
 ================================ ====================== ====================== ====================== ======================
-``rx_*``                         -0.030 to -0.026       +0.026 to +0.033       -0.014 to -0.011       +0.011 to +0.012
-``jd_in_*``                      -0.061 to -0.026       +0.026 to +0.054       -0.023 to -0.011       +0.011 to +0.020
-``jd_out_*``                     -0.046                 +0.089 to +0.097       -0.019                 +0.046 to +0.052
-``s_axi_*``                      -0.047 to -0.026       +0.026 to +0.114       -0.020 to -0.011       +0.011 to +0.055
-``bist_*``                       -0.068 to -0.027       +0.027 to +0.104       -0.025 to -0.012       +0.011 to +0.052
-``irq``, ``subframe_strobe``     -0.046                 +0.086                 -0.019                 +0.045
-``scan_*``                       -0.046 to -0.029       +0.027 to +0.097       -0.019 to -0.013       +0.011 to +0.054
+``rx_*``                         -0.032 to -0.027       +0.027 to +0.033       -0.014 to -0.011       +0.011 to +0.013
+``jd_in_*``                      -0.070 to -0.027       +0.027 to +0.062       -0.026 to -0.012       +0.011 to +0.023
+``jd_out_*``                     -0.046                 +0.092 to +0.104       -0.019                 +0.050 to +0.056
+``s_axi_*``                      -0.047 to -0.026       +0.026 to +0.119       -0.020 to -0.011       +0.011 to +0.058
+``bist_*``                       -0.047 to -0.027       +0.026 to +0.096       -0.019 to -0.011       +0.011 to +0.053
+``irq``, ``subframe_strobe``     -0.046                 +0.086 to +0.087       -0.019                 +0.045
+``scan_*``                       -0.046 to -0.030       +0.026 to +0.128       -0.019 to -0.012       +0.011 to +0.069
 ================================ ====================== ====================== ====================== ======================
 
 The differences come from what ``write_timing_model`` leaves out at the ports (figures of R12's views). The input
@@ -343,7 +347,7 @@ driver's delay is inside the view's checks and the parent adds it again (0.026 n
 table for early and late, and every output comes out as if loaded with about 10 fF more (0.046 ns at slow). Each is
 a fraction of one port buffer's delay (``sg13g2_buf_1`` into 10 fF, 0.19 to 0.20 ns at slow). We hold every port to
 2% of the ``clk`` period, 0.163 ns, which is below one such delay and equals the margin within which the sign-off
-record takes two slacks as one figure. The worst difference is 0.114 ns, so the views may be used for the block's
+record takes two slacks as one figure. The worst difference is 0.128 ns, so the views may be used for the block's
 port timing.
 
 Not compared are the clocks, the constant inputs (``scan_en``, ``test_mode``) and constant outputs, the ten unread

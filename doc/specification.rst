@@ -451,8 +451,30 @@ Metal1 follow-pin rails, TopMetal1 vertical straps over the whole core (the bloc
 horizontal straps over every SRAM to join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` to TopMetal1. Every rail meets
 every TopMetal1 strap of its net through a via stack, the rows next to the score SRAMs' pin edges included, and no
 Metal5 is used over the logic. There is no ring and nothing on TopMetal2, which belongs to the chip. Static IR drop
-stays within 3% per rail. The power estimated in the plan is 20 to 40 mW. Release 2.0's measured power follows in
-the integration notes (Olingo-CSE integration notes, section Power).
+stays within 3% per rail. The power estimated in the plan is 20 to 40 mW.
+
+Power
+-----
+
+The block's power on the workload is at most 33.0 mW with either cell library, at the typical corner, for the whole
+``test=workload`` run of the bench. Release 2.0 measures 31.5 mW with the flow platform's cell library and 32.0 mW
+with the kit's (run R26), against 39.0 and 39.6 mW in release 1.1. The SRAMs' access energy is not in the kit's
+Liberty and is left out, so both figures are estimates. With the platform's library it goes to:
+
+================================= ======== ===================================================================
+part                              mW       what it is
+================================= ======== ===================================================================
+clock network                     9.7      1,594 tree buffers (6.3), 218.9 mm of clock wire (2.5), register clock
+                                           pins (0.7) and 66 clock gates (0.2)
+sequential                        10.3     5,608 registers; the 965 on a free-running clock take 5.5, of which
+                                           the pass-through's 262 take 2.4 and the SRAM read registers 1.9
+combinational                     11.4     the lanes (6.3 for four), repair and port buffers (3.3) and the rest
+macros                            0.03     the SRAMs' leakage and clock pins
+================================= ======== ===================================================================
+
+4,643 registers are behind 66 clock gates, which are open in 0% to 72% of the workload's cycles: the lanes', the
+combiner stages' and the sweep control's tag gate about 70%, the segment file's 17%, and the rest 1% or less. The pass-through is never gated, because its
+outputs equal its inputs of two cycles earlier in every cycle.
 
 Timing budgets
 --------------
