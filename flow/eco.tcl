@@ -129,11 +129,11 @@ if {$mode eq "func" && !$final} {
 # SLEW ON THE EXTRACTED WIRES
 # repair_design sizes the nets from this session's own global route, which misses detours that only the detailed
 # router takes: a score net of 290 um between its pins routed 859 um round the score bank and kept 2.89 ns of slew
-# against 2.51 (R24). Every net that still breaks the slew limit on the extracted wires gets a buf_8 beside its
-# driver, which then drives the whole wire.
+# against 2.51 (R24), and another drove 300.6 fF against 300 (R28). Every net that still breaks the slew or the
+# capacitance limit on the extracted wires gets a buf_8 beside its driver, which then drives the whole wire.
 proc slew_violators {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {

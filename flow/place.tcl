@@ -224,8 +224,11 @@ foreach inst [$file_group getInsts] {
     }
   }
 }
+# The nets are taken in order of name. Sorted as object handles, the order followed memory addresses, so two
+# builds of one commit numbered the buffers differently and diverged from there (R27 against R28).
+set input_names [lsort -unique [lmap net $input_nets {$net getName}]]
 set input_buffers 0
-foreach net [lsort -unique $input_nets] {
+foreach net [lmap name $input_names {$block findNet $name}] {
   set driver NULL
   set loads {}
   foreach iterm [$net getITerms] {

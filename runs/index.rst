@@ -29,6 +29,12 @@ R19   45339ef    release run: PASS           +0.300    0.00      +0.069    0    
 R20   9b1fa34*   ECO, sign-off: FAIL         +0.300    0.00      +0.069    0         7 shorts   44621 0.762
 R21   535daab    ECO, sign-off: PASS         +0.300    0.00      +0.069    0         0          44621 0.762
 R22   57284d0    release run: PASS           +0.300    0.00      +0.069    0         0          44621 0.762
+R23   1b9c847    GDS, power check only       -0.486    -0.49     +0.050    0         --         --    --
+R24   e47cd69    GDS, sign-off: FAIL         +0.102    0.00      +0.058    0         --         --    --
+R25   d9202bf    release run: stopped        --        --        --        --        --         --    --
+R26   9ff19d1*   GDS, sign-off: PASS         +0.132    0.00      +0.058    0         0          45375 0.781
+R27   9ff19d1    release run: record FAIL    +0.132    0.00      +0.058    0         0          45375 0.781
+R28   3bb059a    release run: FAIL (cap)     +0.154    0.00      +0.063    0         --         --    --
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -44,6 +50,13 @@ R14's figures are the flow's own at global route. R20 to R22 are release 1.2's m
 ECO's layout, judged by its own configurations. R20 ran the ECO stage of the working tree before the commit marked
 with a star, and R21 that commit's ECO stage with 535daab's sign-off configurations, both on a copy of R19's build
 folder. The cell count and area are release 1.1's, since the ECO adds no cell.
+R23 to R28 are release 2.0. R23's figures are the flow's own at its final extraction with the kit's library, since
+sign-off ran only its power check there. R24's sign-off was stopped after its timing and electrical checks, and R25,
+a release run of the same layout, was stopped with it. R26 ran the ECO stage of the working tree before 9ff19d1 on a
+copy of R24's build folder, whose earlier stages are R24's. R27 built R26's layout and failed only ``record``
+(release 1.1's record in its commit). R28 built a different layout from the same inputs, since the placement stage
+ordered six buffers by memory address; it failed ``electrical`` (300.6 fF against 300) and was stopped before its
+decks ran. Its setup is the platform library's (+0.020 ns with the kit's).
 
 Records:
 
@@ -68,6 +81,11 @@ Records:
 * ``r22-release-1.2.rst``: release 1.2, the metal-only ECO: how it is built, the spares, taps, nets and wire, the
   timing of the changed paths, the development runs R20 and R21 and the release run R22.
 * ``r22-eco.png``: the ECO's nets in the east of the core (R21 and R22, one layout).
+* ``r23-power.rst``: release 2.0, the workload power: the breakdown before and after, the clock gates, the tree
+  trials, the ECO's slew and setup passes, and the release run.
+* ``power/``: the power breakdowns of R22 (release 1.1's layout), R23 and R26, with both cell libraries, written by
+  ``scripts/power_breakdown.py``.
+* ``r26-routed.png``: the routed layout of release 2.0 in R26 (and R27, the same layout).
 * ``signoff.csv``: the figures of release 1.1's two configurations from R17's runs and of release 1.2's two from
   R21's, written by ``signoff run --record``.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.

@@ -1,4 +1,4 @@
-R23 to R25: release 2.0, workload power
+R23 to R28: release 2.0, workload power
 =======================================
 
 Release 2.0 is a new all-layer revision of the block with release 1.2's function, whose one aim is a lower power on
@@ -90,15 +90,15 @@ average and up to 0.57 ns at single registers. The SRAMs, clocked up to 0.5 ns a
 0.6 ns ahead of the mean, and the BIST enable into C0 missed setup by 0.33 ns. Trials of the tree alone on R23's
 placement ruled out the two changes that came with the gates:
 
-=================================================== ================ ==================
-tree trial on R23's placement                       port registers   setup after repair
-=================================================== ================ ==================
-R23 (gates at their registers' centre, buf_4 leaves) -0.565..-0.013   -0.327
-buf_8 leaves                                        -0.480..+0.041   -0.237
-gates where the placer left them                    -0.565..-0.014   -0.330
-gate clusters of 100 um instead of 1,729 um         -0.661..+0.089   -0.443
-free-running branch 0.25 ns after the gated one     -0.239..+0.206   -0.049
-=================================================== ================ ==================
+===================================================== ================ ==================
+tree trial on R23's placement                         port registers   setup after repair
+===================================================== ================ ==================
+R23 (gates at their registers' centre, buf_4 leaves)  -0.565..-0.013   -0.327
+buf_8 leaves                                          -0.480..+0.041   -0.237
+gates where the placer left them                      -0.565..-0.014   -0.330
+gate clusters of 100 um instead of 1,729 um           -0.661..+0.089   -0.443
+free-running branch 0.25 ns after the gated one       -0.239..+0.206   -0.049
+===================================================== ================ ==================
 
 The chain (``flow/cts.tcl``, section Free-running registers) adds ``sg13g2_buf_8`` at the root of the free-running
 branch until its mean arrival is 0.25 ns after that of the gated registers, at the slow corner; it took four. The
@@ -109,4 +109,155 @@ channel buffer with 1.3 ns of slew, as in release 1.1, where the path had the SR
 R24 and R25
 -----------
 
-R24_TEXT
+R24 ran the flow of e47cd69 into the development build folder, and sign-off (started with ``--record``) failed two
+checks before it was stopped:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst u_score/wire9609/A 2.888 ns (at most 2.507)
+   FAIL  slack        62 of 63 items passed        (kit's library: -0.0228 ns, u_regs/reg_ack to
+                                                    u_axi_slave/s_axi_rdata[15], clk to aclk, func, slow)
+
+* Two nets of the score unit's position registers run 290 um between driver and load, from above the score bank to
+  the channel below it, and the detailed router took about 860 um round the bank. The ECO's ``repair_design``
+  sizes nets from its own session's global route and did not see the detour. The func pass of the ECO now reads the
+  slew violators from the extracted wires and puts an ``sg13g2_buf_8`` beside each driver, which drives the whole
+  wire (two in R26).
+* The AXI read path from ``reg_ack`` carries seven hold buffers, 4.8 ns of delay, for the crossing's 1.05 ns of hold
+  uncertainty, and the shift pass of the ECO added one more after the func pass had closed setup. A last pass,
+  ``final``, now repairs func setup alone with the hold buffers held as they are: two cells upsized and two pin
+  swaps took the path from -0.023 to +0.052 ns at the flow's own extraction.
+
+A release run of d9202bf (R25), the same layout as R24, was started beside R24's sign-off and stopped with it, by a
+command that matched both runs' sign-off processes. It had failed the same two checks.
+
+R26 ran the ECO stage of 9ff19d1 on a copy of R24's build folder (the stages before it are R24's, byte for byte,
+since their keys did not change), and ``make signoff SIGNOFF_ARGS=--record`` judged it: SIGNOFF PASS with both
+configurations (30 and 29 checks), and every own check and ``make check-views`` passed. Its figures are in
+``runs/signoff.csv``.
+
+R27 was the release run
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release NUM_CORES=8
+
+from a fresh clone of 9ff19d1 into an empty build folder, started beside R26's sign-off. Its final DEF and netlist
+are R26's byte for byte, and every check passed but one with both configurations (faults 18 of 18, DRC, LVS,
+gatesim, mutants 28 of 30 and 17 of 20 by the design's bench alone):
+
+.. code-block:: text
+
+   FAIL  record       19 of 23 items passed
+           fail power_mw: 31.476, recorded as 39.021 (within 0.78)
+
+9ff19d1 still held release 1.1's record, since R26's was committed after it. It was stopped during the own checks.
+R28 is the same command from a fresh clone of 3bb059a, which holds R26's record. Its placement already differed from
+R27's: ``flow/place.tcl`` sorted the segment file's input nets with ``lsort`` on their database handles, whose text
+is a memory address, and R28 numbered two of the six file input buffers the other way round. Every later stage
+diverged from there, and R28's final DEF differs from R26's. Its sign-off failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_score/index_q[5]$_DFFE_PN0P_/Q 300.6 fF (at most 300)
+
+The placement stage now sorts those nets by name, and the ECO stage's slew buffers also take the drivers that break
+the capacitance limit on the extracted wires. @@R28_RESULT@@
+
+Power after
+-----------
+
+R26, ``runs/power/r26-*.txt``. The kit's library gives 31.963 mW (clock network 9.827, sequential 10.364,
+combinational 11.747).
+
+.. code-block:: text
+
+   group              cells   internal  switching   leakage     total      (platform library, mW)
+   clock network       1660      5.533      4.174     0.001     9.708
+   sequential          5608      9.530      0.802     0.004    10.336
+   combinational     128121      3.881      7.519     0.006    11.407
+   macro                  6      0.023      0.000     0.002     0.025
+   all                                                         31.476
+
+   tree buffers 6.262, clock gates 0.218, clock wire 2.492, register clock pins 0.736 mW
+   registers 5608, behind a clock gate 4643; free-running 965 at 5.548 mW of sequential power
+
+============================== =========== =========== =========== ===========
+mW, platform library           R22         R26         change      kit's, R26
+============================== =========== =========== =========== ===========
+workload                       39.021      31.476      -7.545      31.963
+clock network                  12.390      9.708       -2.682      9.827
+sequential                     15.499      10.336      -5.163      10.364
+combinational                  11.107      11.407      +0.300      11.747
+register bank (u_regs)         2.891       0.111       -2.780
+score unit                     2.193       1.431       -0.762
+capture unit                   1.069       0.713       -0.356
+phase unit                     0.956       0.094       -0.862
+sample input                   0.376       0.137       -0.239
+sweep control                  0.314       0.212       -0.102
+============================== =========== =========== =========== ===========
+
+Each gate's enabled share of the workload's cycles is in the tables' last section: the new ones are open in 0% (the
+register bank's, the score unit's count and decision) to 1.0% of the cycles (the sample input's and the sweep
+control's position gate). The gates of the 16 midamble words read 0.0%, since the workload writes the codes in a
+handful of cycles.
+
+Clock tree before and after
+---------------------------
+
+From ``make records-clock`` (slow corner, platform library, mode func) and the power tables:
+
+=========================================== ================= =================
+clk tree                                    R22 (release 1.1) R26 (release 2.0)
+=========================================== ================= =================
+tree buffers                                1,290             1,594
+clock gates                                 30                66
+clock wire                                  180.7 mm          218.9 mm
+cells from the pin, free-running registers  18 to 22          24 to 29
+cells from the pin, gated registers         16 to 19          18 to 26
+insertion delay at the registers            2.113 to 2.987 ns 2.629 to 3.728 ns
+skew at the registers (midway)              0.874 (0.621) ns  1.098 (0.782) ns
+=========================================== ================= =================
+
+The plan hoped for fewer levels and less insertion and skew below gates placed among their registers. The tree got
+deeper instead: each of the 36 new gates has a subtree of its own, the builder's balancing put a chain of delay
+buffers in front of the free-running branch, and the flow's own chain adds four more. The power came down anyway,
+because 85% of the registers and their subtrees now idle in the workload, but the tree itself was not improved, and
+more levels cost the free-running branch power that a shallower tree would save.
+
+Timing on both libraries
+------------------------
+
+Sign-off of R26, worst slack over every path group (``runs/signoff.csv``):
+
+========================================== ==================== ====================
+R26                                        platform's library   kit's library
+========================================== ==================== ====================
+setup, func, slow                          +0.132 ns            +0.052 ns
+setup, shift and capture, slow             +4.902 ns            +4.802 ns
+hold, func, shift and capture, fast        +0.058 ns            +0.051 ns
+clock skew at the registers, midway        0.782 ns             0.782 ns
+port skew                                  0.510 ns             0.509 ns
+clock slew, typical                        111 ps               112 ps
+========================================== ==================== ====================
+
+The worst setup path on both libraries is the BIST enable from ``bist_men`` into S0, whose budget counts from the
+mean arrival while the SRAM is clocked ahead of its read registers. Release 1.1 had +0.300 and +0.037 ns (R19), with
+the kit's worst on the lanes' select paths. The kit's margin stays small, so a later change near the BIST enables has
+little room.
+
+What failed or went unchecked
+-----------------------------
+
+* R23's tree, R24's slew and kit setup misses, the R25 release run stopped by mistake, and R27's stale record,
+  above.
+* Downsizing cells with slack was not tried: the goal was met without it, and the kit's setup margin is small.
+* Data held still at the lane and combiner inputs was not tried. The lanes' combinational power (6.2 mW for four)
+  comes from sweeps that the lanes' gates already bound to 68.7% of the cycles.
+* The SRAM read registers stay on the free-running clock (design review R30), 1.9 mW of sequential power.
+* The offset of the free-running chain, 0.25 ns, comes from tree trials on R23's placement, not from a derivation.
+* No release run passed. R26 passed sign-off as a development run and R27 built the same layout, but R28 did not,
+  and the fixes that followed were not run through a whole build. ``flow/release-2.0-def.sha256`` holds R26's and
+  R27's final DEF, which a release run of the fixed flow will not reproduce, since the buffers' order changes.
