@@ -5,8 +5,9 @@ Olingo-CSE is one flat hard macro of 2085.12 x 1402.38 um in IHP SG13G2, with si
 SRAMs, closed at 122.88 MHz at the slow corner. These notes give what the modem's top level must provide to the
 block and what it gets back. The ports, the registers and the timing at the ports are in the interface document
 (Olingo-CSE interface). They describe release 2.0. Measured figures are from run R26 and the views that ``make
-views`` wrote from it. Run R28, the release run, rebuilt the same layout from an empty build folder, with the same
-final DEF and netlist.
+views`` wrote from it. Run R27 rebuilt the same layout from an empty build folder, with the same final DEF and
+netlist. Release 2.0 has not yet passed a release run, and the views that it hands off will come from that run, so
+the figures here may move by a few picoseconds and femtofarads.
 
 Every stage of the flow, from synthesis to the views, repairs and times with the kit's cell library in
 ``$PDK_ROOT``, revision 0.1.4, and the timing views are written with it. Sign-off times the layout twice, once with

@@ -164,7 +164,9 @@ diverged from there, and R28's final DEF differs from R26's. Its sign-off failed
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_score/index_q[5]$_DFFE_PN0P_/Q 300.6 fF (at most 300)
 
 The placement stage now sorts those nets by name, and the ECO stage's slew buffers also take the drivers that break
-the capacitance limit on the extracted wires. @@R28_RESULT@@
+the capacitance limit on the extracted wires. Of these, only the placement stage up to its file input buffers and
+the ECO stage's passes on R28's routed database were run (@@ECO_TEST@@); a whole build and its release run are the
+next step. R28 was stopped after that failure, before its decks had run.
 
 Power after
 -----------
