@@ -156,7 +156,7 @@ if {$mode eq "func" && !$final} {
     lappend slew_nets [$iterm getNet]
   }
   set slew_buffers 0
-  foreach net [lsort -unique $slew_nets] {
+  foreach net [lmap name [lsort -unique [lmap net $slew_nets {$net getName}]] {$block findNet $name}] {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
