@@ -165,8 +165,11 @@ diverged from there, and R28's final DEF differs from R26's. Its sign-off failed
 
 The placement stage now sorts those nets by name, and the ECO stage's slew buffers also take the drivers that break
 the capacitance limit on the extracted wires. Of these, only the placement stage up to its file input buffers and
-the ECO stage's passes on R28's routed database were run (@@ECO_TEST@@); a whole build and its release run are the
-next step. R28 was stopped after that failure, before its decks had run.
+the ECO stage's passes on R28's routed database were run. The placement stage ran to its end and passed the own
+floorplan check (61 of 61), with the six buffers now numbered in name order. The ECO stage buffered the 300.6 fF
+driver in its func pass, its later extraction showed no slew or capacitance miss, and its last pass left func setup
+at +0.047 ns with the kit's library by its own timing. Sign-off did not judge that database, and a whole build and
+its release run are the next step. R28 was stopped after that failure, before its decks had run.
 
 Power after
 -----------
