@@ -151,7 +151,7 @@ PYTHON_EXE ?= python3
 # project's own checks on the layout and the hand-off views. Every check runs even when an earlier one fails, and
 # any failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv; --release also plants the faults
 # that need the layout.
-.PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
+.PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2 own-antenna-deck
 # The own checks are called through OWN_MAKE, not $(MAKE), because make runs any recipe line that names
 # $(MAKE) even under -n: 'make -n signoff' prints this recipe and builds nothing.
 FINAL_CHECKS = build/checks/final
@@ -169,7 +169,7 @@ signoff: finish
 	$(OWN_MAKE) -k own-checks check-views || status=1; \
 	exit $$status
 
-own-checks: own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2
+own-checks: own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2 own-antenna-deck
 
 own-floorplan: finish
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/place.odb
@@ -186,6 +186,10 @@ own-file-ports: finish
 
 own-tm2: finish
 	$(PYTHON_EXE) scripts/tm2_check.py $(BUILD)/6_final.gds
+
+# The kit's antenna deck, which sign-off's DRC does not run (its antenna check is the router's).
+own-antenna-deck: finish
+	$(PYTHON_EXE) scripts/antenna_deck.py $(BUILD)/6_final.gds --work $(FINAL_CHECKS)/antenna_deck --threads 4
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants, then the flow through placement with its checks, then the constraints

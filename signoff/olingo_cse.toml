@@ -78,6 +78,15 @@ says = "TM2 FAIL: 1 TM2.bR violations"
 needs = ["build/flow/6_final.gds"]
 release = true
 
+# the kit's antenna deck
+[[fault]]
+name = "own_antenna_deck_plate"
+build = "$PYTHON_EXE tests/faults/own_antenna_deck_plate.py"
+command = "$PYTHON_EXE scripts/antenna_deck.py build/flow/6_final.gds --work build/checks/antenna_deck_fault --threads 4"
+says = "Ant.b_Metal2: polygon: (-199.565,100;-199.565,101;-199.435,101;-199.435,100), cumulative ratio 19230.8"
+needs = ["build/flow/6_final.gds"]
+release = true
+
 # three lanes
 [[fault]]
 name = "own_lanes3_four_lanes"
