@@ -38,12 +38,14 @@ $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 
 # ECO
 # Timing and design-rule misses left after routing are repaired on the extracted wires, first in mode
-# func, then hold in the scan modes shift and capture, then func setup alone once more, each with its own
-# extraction and incremental route.
+# func, then hold in the scan modes shift and capture, then func setup alone in up to three rounds, each
+# with its own extraction and incremental route. A round whose extracted slack is met copies its input.
+# The incremental route of one round moves wires that it did not touch: after the first func setup round
+# of R29 (+0.062 ns at global route), sign-off read a lane path 0.093 ns short with the kit's library.
 eco: $(call stamp,eco,$(ECO_KEY))
 
 $(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
-	rm -f $(STAMPS)/eco.* $(BUILD)/eco.odb
+	rm -f $(STAMPS)/eco.* $(BUILD)/eco.odb $(BUILD)/eco_final*.odb
 	ODB_FILE=$(BUILD)/route.odb SPEF_STEM=$(BUILD)/route \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/extract_route.log flow/extract.tcl
 	ECO_MODE=func ECO_SDC=$(SDC_FILE) ECO_INPUT=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/route \
@@ -61,7 +63,16 @@ $(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
 	ODB_FILE=$(BUILD)/eco_capture.odb SPEF_STEM=$(BUILD)/eco_capture \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/extract_eco_capture.log flow/extract.tcl
 	ECO_MODE=final ECO_SDC=$(SDC_FILE) ECO_INPUT=$(BUILD)/eco_capture.odb ECO_SPEF=$(BUILD)/eco_capture \
-	  ECO_OUTPUT=$(BUILD)/eco.odb $(BACKEND_OPENROAD) -log $(BUILD)/eco_final.log flow/eco.tcl
+	  ECO_OUTPUT=$(BUILD)/eco_final1.odb $(BACKEND_OPENROAD) -log $(BUILD)/eco_final.log flow/eco.tcl
+	for round in 2 3; do \
+	  last=$$((round - 1)); \
+	  ODB_FILE=$(BUILD)/eco_final$$last.odb SPEF_STEM=$(BUILD)/eco_final$$last \
+	    $(BACKEND_OPENROAD) -log $(BUILD)/extract_eco_final$$last.log flow/extract.tcl || exit 1; \
+	  ECO_MODE=final ECO_SDC=$(SDC_FILE) ECO_INPUT=$(BUILD)/eco_final$$last.odb ECO_SPEF=$(BUILD)/eco_final$$last \
+	    ECO_OUTPUT=$(BUILD)/eco_final$$round.odb \
+	    $(BACKEND_OPENROAD) -log $(BUILD)/eco_final$$round.log flow/eco.tcl || exit 1; \
+	done
+	cp $(BUILD)/eco_final3.odb $(BUILD)/eco.odb
 	test -s $(BUILD)/eco.odb
 	touch $@
 

@@ -95,9 +95,19 @@ if {$worst >= $margin && $design_rules_met} {
 # REPAIR
 # Buffer removal stays off, because its slack estimate asks the global router for pin positions
 # that it does not hold in this session.
+# Each cell's master, place and nets, pin by pin: repair_timing swaps the inputs of commutative gates, which
+# changes no master and no place but leaves the old wires on the swapped pins.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 remove_fillers
 global_route -start_incremental
@@ -217,12 +227,11 @@ proc legalize_new_cells {block before} {
 }
 legalize_new_cells $block $before
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized, moved or pin-swapped cell loses its wires and is routed again.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
