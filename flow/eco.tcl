@@ -184,7 +184,54 @@ if {$mode eq "func" && !$final} {
   puts "Slew buffers on extracted wires: $slew_buffers"
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 }
+# WEAK DRIVERS ON LONG WIRES
+# A logic cell with no stronger size can drive a wire that the detailed router made long. In R29 and R30 an
+# sg13g2_xor2_1 in lane 1 drove 82.6 fF with 1.08 ns of slew and 0.92 ns of delay, and repair_timing found
+# no move but pin swaps, whose estimated gain each round's reroute took back (-0.093 ns in R29, -0.027 ns
+# after three rounds in R30, kit's library). On every path that misses the margin, a logic cell that drives
+# 60 fF or more gets a buf_8 beside it, which then drives the wire. Ports, macros, registers, buffers and
+# clock gates are left to repair_timing.
+proc weak_drivers {slack_max cap_min_ff} {
+  # The report gives capacitance in the session's unit (pF with the kit's Liberty).
+  set cap_min [expr {$cap_min_ff * 1e-15 / [sta::unit_scale capacitance]}]
+  sta::redirect_string_begin
+  report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $slack_max -fields {fanout cap slew} -digits 4 -format full
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set fields [regexp -inline -all {\S+} $line]
+    if {[llength $fields] == 8 && [lindex $fields 5] in {^ v}
+        && [regexp {^\d+$} [lindex $fields 0]] && [regexp {^\((\S+)\)$} [lindex $fields 7] -> cell]} {
+      set cap [lindex $fields 1]
+      if {![string is double -strict $cap]} {
+        error "unparsed path line: $line"
+      }
+      if {$cap >= $cap_min && [string match sg13g2_* $cell]
+          && ![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp|sdf|df|dll|dlh)} $cell]} {
+        lappend pins [lindex $fields 6]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 if {$final} {
+  set drive_buffers 0
+  set tag [file rootname [file tail $::env(ECO_OUTPUT)]]
+  foreach pin [weak_drivers $margin 60.0] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "weak driver $pin has no net in the database"
+    }
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    puts "[$net getName]: buf_8 beside [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name drive_buffer_${tag}_$drive_buffers
+    incr drive_buffers
+  }
+  puts "Drive buffers beside weak drivers: $drive_buffers"
   # The hold buffers stay as they are, since this session times func alone.
   set held {}
   foreach inst [$block getInsts] {
