@@ -221,7 +221,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
      - The rule covers the whole revision field: two cycles when ID[15:0] is 0x0101 or more, one cycle at 0x0100.
        The interface and the integration notes state it in place of release 1.2's sentence.
      - The bench's ID check at 0x4F4C0200 (bench ``registers``) with the two-cycle strobe checks in every run,
-       in run R26; the interface (section Operation) and the integration notes (section Release 2.0).
+       in runs R31 and R32; the interface (section Operation) and the integration notes (section Release 2.0).
    * - R29
      - Folding in release 1.2's patch keeps the hold register's reset ``rst_n & ~test_mode``. The scan swap makes
        it a scan flop and stitches it, and in shift ``test_mode`` is 1, so its reset is held, it reads 0, and
@@ -231,7 +231,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
      - The hold register is cleared by the core reset alone, and the test-mode clear moves to the strobe flop's
        input: ``strobe_q <= detected | (hold_q & ~test_mode)``.
      - The own scan shift simulation through all eight chains on the final netlist, the bench's test-mode strobe
-       case and sign-off's equivalence, in run R26.
+       case and sign-off's equivalence, in runs R31 and R32.
    * - R30
      - Gating the SRAM read registers adds enables whose stuck-on mutants can be neither caught (the SRAM model
        holds its output between reads) nor proved equivalent (the proof cuts out the macro, so its output is
@@ -243,7 +243,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        gated RTL before any layout, and each mutant on a new enable is recorded; the two that survived got cases
        in an extra bench.
      - Mutants on the gated RTL (28 of 30, 17 of 20 in control, from the design's bench alone) and the run
-       record of the power work, section Mutants; run R26.
+       record of the power work, section Mutants; runs R31 and R32.
    * - R31
      - The lock holds one set. Once it holds release 2.0's bench and power goal, a rebuild of release 1.2 from
        its commit fails the lock check, and its 39 mW fails the 33.0 mW goal, so no earlier release can be signed

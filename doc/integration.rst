@@ -4,10 +4,9 @@ Olingo-CSE integration notes
 Olingo-CSE is one flat hard macro of 2085.12 x 1402.38 um in IHP SG13G2, with six RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs, closed at 122.88 MHz at the slow corner. These notes give what the modem's top level must provide to the
 block and what it gets back. The ports, the registers and the timing at the ports are in the interface document
-(Olingo-CSE interface). They describe release 2.0. Measured figures are from run R26 and the views that ``make
-views`` wrote from it. Run R27 rebuilt the same layout from an empty build folder, with the same final DEF and
-netlist. Release 2.0 has not yet passed a release run, and the views that it hands off will come from that run, so
-the figures here may move by a few picoseconds and femtofarads.
+(Olingo-CSE interface). They describe release 2.0. Measured figures are from run R31 and the views that ``make
+views`` wrote from it. Run R32, the release run, rebuilt the same layout from an
+empty build folder, with the same final DEF and netlist, and the hand-off views are R32's.
 
 Every stage of the flow, from synthesis to the views, repairs and times with the kit's cell library in
 ``$PDK_ROOT``, revision 0.1.4, and the timing views are written with it. Sign-off times the layout twice, once with
@@ -61,7 +60,7 @@ after the block's own insertion delay. The chip adds that delay when it budgets 
 views carry it as clock tree path arcs of both clock ports.
 
 The table gives release 2.0's insertion delay of each clock from its pin, in mode ``func`` with the specification's
-``sg13g2_buf_4`` driving each clock pin and the 5% derates (``make records-clock`` on R26's final database, with the
+``sg13g2_buf_4`` driving each clock pin and the 5% derates (``make records-clock`` on R31's final database, with the
 kit's cell library). Each range runs from the earliest early arrival to the latest late one. Port registers are the
 flops at the far end of every timed path from or to that port group. Release 2.0's tree is about 0.5 ns deeper than
 release 1.1's (``clk`` at its registers 2.085 to 3.010 ns at slow in R19), so the chip must take the delays from
@@ -70,29 +69,29 @@ release 2.0's Liberty views.
 ============================================ ================== ==================
 insertion delay (ns)                         slow               fast
 ============================================ ================== ==================
-``clk`` at its registers (5,471)             2.596 to 3.760     1.111 to 1.607
-``clk`` at the SRAM clock pins (6)           2.401 to 2.978     1.041 to 1.321
-``clk`` at the ``rx_*`` registers            2.880 to 3.302     1.227 to 1.413
-``clk`` at the ``jd_in_*`` registers         2.717 to 3.437     1.159 to 1.502
-``clk`` at the ``jd_out_*`` registers        2.806 to 3.437     1.201 to 1.502
-``clk`` at the ``irq``, strobe registers     2.874 to 3.244     1.222 to 1.385
-``clk`` at the ``bist_*`` input registers    2.401 to 3.426     1.041 to 1.506
-``clk`` at the ``bist_dout`` registers       2.992 to 3.530     1.292 to 1.542
-``aclk`` at its registers (115)              2.986 to 3.388     1.278 to 1.463
-``aclk`` at the ``s_axi_*`` registers        2.986 to 3.388     1.278 to 1.463
-``aclk`` less ``clk`` at crossing registers  -0.147 to +0.203   -0.071 to +0.098
+``clk`` at its registers (5,471)             2.587 to 3.742     1.107 to 1.617
+``clk`` at the SRAM clock pins (6)           2.386 to 2.996     1.036 to 1.329
+``clk`` at the ``rx_*`` registers            2.859 to 3.297     1.224 to 1.414
+``clk`` at the ``jd_in_*`` registers         2.704 to 3.451     1.157 to 1.521
+``clk`` at the ``jd_out_*`` registers        2.799 to 3.451     1.201 to 1.521
+``clk`` at the ``irq``, strobe registers     2.877 to 3.248     1.224 to 1.388
+``clk`` at the ``bist_*`` input registers    2.386 to 3.427     1.036 to 1.512
+``clk`` at the ``bist_dout`` registers       3.001 to 3.524     1.300 to 1.535
+``aclk`` at its registers (115)              2.984 to 3.385     1.278 to 1.464
+``aclk`` at the ``s_axi_*`` registers        2.984 to 3.385     1.278 to 1.464
+``aclk`` less ``clk`` at crossing registers  -0.135 to +0.224   -0.067 to +0.105
 ============================================ ================== ==================
 
 The crossings meet hold over the whole window with ideal drivers on both clock pins, as the Liberty views assume.
-The crossing-hold records of R26 set the window as the source latency of ``aclk``, at 0 and at 1.0 ns, with no
+The crossing-hold records of R31 set the window as the source latency of ``aclk``, at 0 and at 1.0 ns, with no
 driving cell and no transition at the clock pins. The worst hold slack at the fast corner over both ends of the
 window:
 
 =========================== ===================== =====================
 crossing hold, fast (ns)    kit's library         platform's library
 =========================== ===================== =====================
-``clk`` to ``aclk``         +0.065                +0.110
-``aclk`` to ``clk``         +0.168                +0.210
+``clk`` to ``aclk``         +0.060                +0.105
+``aclk`` to ``clk``         +0.173                +0.219
 =========================== ===================== =====================
 
 Resets
@@ -142,7 +141,7 @@ database, which must agree pin for pin:
 .. code-block:: text
 
    openroad -python -no_init -exit scripts/integration_tables.py build/views/olingo_cse.lef \
-     --odb build/flow/6_final.odb --run R26 -o doc/integration_tables.rst
+     --odb build/flow/6_final.odb --run R31 -o doc/integration_tables.rst
 
 Supplies
 --------
@@ -157,8 +156,8 @@ lines below, inside the span that all straps of a net share. The kit's rules all
    :end-before: .. end of generated tables
 
 The block's share of the chip's IR drop budget is the specification's 3% of the supply per rail. Sign-off's ir check
-measured 0.074% (0.89 mV) on VDD and 0.102% (1.22 mV) on VSS on release 2.0 in R26, with the flow platform's
-library (0.89 mV and 1.22 mV with the kit's). Release 1.1 measured 0.81 and 1.15 mV in R19. That check feeds a net over its block pins on their highest layer, so
+measured 0.075% (0.90 mV) on VDD and 0.100% (1.20 mV) on VSS on release 2.0 in R31, with the flow platform's
+library (0.91 mV and 1.21 mV with the kit's). Release 1.1 measured 0.81 and 1.15 mV in R19. That check feeds a net over its block pins on their highest layer, so
 it takes every TopMetal1 strap as an ideal supply over its whole length (27 VDD and 28 VSS straps). The drop along
 the straps between the chip's via rows and in the chip's own grid is not in the figure, and the chip's analysis must
 add it. The current behind the figure is the workload's power at the typical corner (1.2 V, 25 C), so the figure is
@@ -167,7 +166,7 @@ an estimate.
 Power
 -----
 
-The power of release 2.0 on the workload is 31.5 mW in R26, 9.7 mW of it in the clock network (32.0 and 9.8 mW with
+The power of release 2.0 on the workload is 31.5 mW in R31, 9.7 mW of it in the clock network (32.0 and 9.8 mW with
 the kit's library), at the typical corner only and without the SRAM accesses (see Known limitations). It is an
 estimate. Release 1.1 gave 39.0 mW (39.6 mW with the kit's library) measured in the same way, so the chip's supply
 current on the block falls by about a fifth. Its split is in the specification (Olingo-CSE specification, section
@@ -230,7 +229,7 @@ block times ``rst_n`` and ``aresetn`` as inputs on ``clk``, since the reset sync
 mode both pins must be 0, and ``scan_out`` carries no defined data.
 
 The eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of ``clk``, and hold 5,586 flops,
-the pass-through's and the strobe's hold register included. Their lengths in R26:
+the pass-through's and the strobe's hold register included. Their lengths in R31:
 
 ===== ================== ================== ========
 chain in                 out                flops
@@ -254,8 +253,8 @@ A capture runs like this:
 4. Drive ``scan_en`` high again and shift the result out.
 
 During capture the tester drives ``rst_n`` and ``aresetn`` as pattern inputs, within the 40% budget like every other
-input. Sign-off times capture at both corners with both cell libraries. In R26 the worst capture slack is +4.802 ns
-in setup (slow) and +0.051 ns in hold (fast), both with the kit's library.
+input. Sign-off times capture at both corners with both cell libraries. In R31 the worst capture slack is +4.715 ns
+in recovery (slow; +6.740 ns in setup) and +0.050 ns in hold (fast), both with the kit's library.
 
 The strobe's hold register is a scan flop like any other, through which scan shift passes. In capture the strobe
 flop takes the detection alone, as in every earlier release.
@@ -302,7 +301,7 @@ keeps the fast clock-to-output.
      - ``flow/views_corner.tcl`` with ``VIEWS_CORNER=fast``
 
 The GDS holds the layout of every standard cell and SRAM that the block instantiates, which ``make check-views``
-checks (51 cell types and 45,381 instances in release 2.0's views of R26). Eight cells inside the SRAM layout are
+checks (52 cell types and 45,425 instances in release 2.0's views of R31). Eight cells inside the SRAM layout are
 empty, because the kit's SRAM layout
 ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds`` holds them empty too:
 ``RM_IHPSG13_1P_BITKIT_16x2_`` followed by ``CORNER``, ``EDGE_TB``, ``LE_con_corner``, ``LE_con_edge_lr``,
@@ -328,19 +327,19 @@ Timing views against the layout
 budgets at its ports, once with the Liberty view and once with the block's netlist and SPEF, at each corner in a
 session of its own. Both models get the same constraints, with propagated clocks and the budgets counted from the
 clock edge at the port, so the absolute slacks are not sign-off figures. The table gives the Liberty view's slack
-less the netlist's, over every port of an interface (release 2.0's views of R26). A negative difference means that
+less the netlist's, over every port of an interface (release 2.0's views of R31). A negative difference means that
 the view is pessimistic.
 
 ================================ ====================== ====================== ====================== ======================
 interface                        setup, slow (ns)       hold, slow (ns)        setup, fast (ns)       hold, fast (ns)
 ================================ ====================== ====================== ====================== ======================
-``rx_*``                         -0.032 to -0.027       +0.027 to +0.033       -0.014 to -0.011       +0.011 to +0.013
-``jd_in_*``                      -0.070 to -0.027       +0.027 to +0.062       -0.026 to -0.012       +0.011 to +0.023
-``jd_out_*``                     -0.046                 +0.092 to +0.104       -0.019                 +0.050 to +0.056
-``s_axi_*``                      -0.047 to -0.026       +0.026 to +0.119       -0.020 to -0.011       +0.011 to +0.058
-``bist_*``                       -0.047 to -0.027       +0.026 to +0.096       -0.019 to -0.011       +0.011 to +0.053
-``irq``, ``subframe_strobe``     -0.046                 +0.086 to +0.087       -0.019                 +0.045
-``scan_*``                       -0.046 to -0.030       +0.026 to +0.128       -0.019 to -0.012       +0.011 to +0.069
+``rx_*``                         -0.032 to -0.026       +0.026 to +0.033       -0.014 to -0.011       +0.011 to +0.012
+``jd_in_*``                      -0.066 to -0.027       +0.027 to +0.058       -0.025 to -0.012       +0.011 to +0.021
+``jd_out_*``                     -0.046                 +0.091 to +0.104       -0.019                 +0.050 to +0.057
+``s_axi_*``                      -0.047 to -0.026       +0.026 to +0.119       -0.020 to -0.011       +0.011 to +0.059
+``bist_*``                       -0.048 to -0.027       +0.026 to +0.096       -0.019 to -0.011       +0.011 to +0.053
+``irq``, ``subframe_strobe``     -0.046                 +0.087 to +0.088       -0.019                 +0.045 to +0.046
+``scan_*``                       -0.046 to -0.030       +0.026 to +0.128       -0.019 to -0.013       +0.011 to +0.069
 ================================ ====================== ====================== ====================== ======================
 
 The differences come from what ``write_timing_model`` leaves out at the ports (figures of R12's views). The input
@@ -366,3 +365,10 @@ Known limitations
   all six macros (R12).
 * The kit's only fast SRAM view is at 1.32 V and -55 C, against the cells' 1.32 V and -40 C, so the fast views time
   the SRAM paths at -55 C.
+* The LEF abstract carries no antenna figures (no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on its pins), as in
+  release 1.1, whose LEF release 2.0 keeps. In R29's layout 361 of the 375 signal input pins drive one gate each
+  inside the block, mostly a hold delay cell, with no diode on the net; four more have a diode from the router's
+  antenna repair, and ten drive nothing. A chip router that checks antennas therefore does not see those gates, and
+  the chip should put an ``sg13g2_antennanp`` beside each input pin whose wire it brings in above Metal3 or over a
+  long run. Inside the block, the kit's antenna deck finds nothing in the final GDS (own check
+  ``own-antenna-deck``), which sign-off's DRC does not run.

@@ -35,6 +35,10 @@ R25   d9202bf    release run: stopped        --        --        --        --   
 R26   9ff19d1*   GDS, sign-off: PASS         +0.132    0.00      +0.058    0         0          45375 0.781
 R27   9ff19d1    release run: record FAIL    +0.132    0.00      +0.058    0         0          45375 0.781
 R28   3bb059a    release run: FAIL (cap)     +0.154    0.00      +0.063    0         --         --    --
+R29   736b7b2    GDS, sign-off: FAIL (kit)   +0.135    0.00      +0.068    0         0          45414 0.781
+R30   2441513    GDS, sign-off: stopped      --        --        --        0         --         --    --
+R31   7f51667    GDS, sign-off: PASS         +0.201    0.00      +0.068    0         0          45419 0.782
+R32   b2e4b72    release run: PASS           +0.201    0.00      +0.068    0         0          45419 0.782
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -57,6 +61,11 @@ copy of R24's build folder, whose earlier stages are R24's. R27 built R26's layo
 (release 1.1's record in its commit). R28 built a different layout from the same inputs, since the placement stage
 ordered six buffers by memory address; it failed ``electrical`` (300.6 fF against 300) and was stopped before its
 decks ran. Its setup is the platform library's (+0.020 ns with the kit's).
+R29 to R32 are release 2.0's closing runs. R29 built 736b7b2 from placement on and failed only the kit's library's
+setup (-0.093 ns, a lane path after the ECO's last reroute). R30 ran 2441513's ECO stage on R29's routing and was
+stopped during sign-off with the kit's setup at -0.027 ns on the same path; its platform figures were not kept. R31
+ran 7f51667 in a second work tree on a copy of R30's build folder up to routing, and passed both configurations
+(kit's library: setup +0.067 ns, hold +0.050 ns). R32, the release run of b2e4b72 from an empty build folder, built R31's final DEF and netlist and passed both configurations with every fault caught.
 
 Records:
 
@@ -82,12 +91,13 @@ Records:
   timing of the changed paths, the development runs R20 and R21 and the release run R22.
 * ``r22-eco.png``: the ECO's nets in the east of the core (R21 and R22, one layout).
 * ``r23-power.rst``: release 2.0, the workload power: the breakdown before and after, the clock gates, the tree
-  trials, the ECO's slew and setup passes, and the release run.
-* ``power/``: the power breakdowns of R22 (release 1.1's layout), R23 and R26, with both cell libraries, written by
+  trials, the ECO's slew and setup passes, the closing runs R29 to R31 and the release run R32.
+* ``power/``: the power breakdowns of R22 (release 1.1's layout), R23, R26 and R31, with both cell libraries, written by
   ``scripts/power_breakdown.py``.
 * ``r26-routed.png``: the routed layout of release 2.0 in R26 (and R27, the same layout).
-* ``signoff.csv``: the figures of release 1.1's two configurations from R17's runs and of release 1.2's two from
-  R21's, written by ``signoff run --record``.
+* ``r32-routed.png``: the routed layout of release 2.0 in R31 and R32 (one layout).
+* ``signoff.csv``: the figures of release 2.0's two configurations from R31's runs, and of release 1.2's ECO
+  configurations from R21's, which left main with release 2.0, written by ``signoff run --record``.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.
 
 RTL freeze

@@ -25,6 +25,10 @@ check                    what it holds                                    seen t
                                                                           the hierarchy; an unreadable GDS
 ``make sim-lanes3``      the workload at three lanes passes and reports   a log reporting four lanes
                          three lanes
+``antenna_deck.py``      the kit's antenna deck (``antenna.drc`` in the   a gate with no diode tied to a 50 x 50 um
+                         kit, unchanged) on the final GDS: no item, and   Metal1 plate outside the outline; a GDS cut
+                         every rule of the deck in its report             to a corner with that plate; a wrong top
+                                                                          cell; a missing GDS; ``PDK_ROOT`` unset
 ``check_views.py``       the views against the GDS (outline, pins on      a LEF pin moved 2 um; Metal3 obstructions
                          labelled shapes, supplies, obstructions, no      removed; ``irq`` on the south edge; ``irq``
                          TopMetal2), pin sides, port names of LEF,        renamed in a Liberty view; a port renamed in
@@ -32,6 +36,17 @@ check                    what it holds                                    seen t
                          view netlist, Liberty against netlist and SPEF   scaled by 1.5; a cell emptied in the GDS; a
                          port by port, cell layouts in the GDS            missing file; a truncated SPEF
 ======================== ================================================ ==============================================
+
+``antenna_deck.py`` was added for release 2.0. Sign-off's DRC runs the kit's main deck, which holds no antenna
+rule, and its antenna check is the router's ``check_antennas`` on the database's wires, which takes each pin's
+antenna figures from the LEF. The own check runs the kit's ``antenna.drc`` itself on the streamed GDS, where an input
+pin's net has no diffusion at all inside the block. It passed on R29's and R31's layouts (31 rules, no item, about
+ten minutes each). An earlier development layout of this release, left in the development build folder by a trial, had one item,
+the input ``jd_in_data[23]`` at a cumulative ratio of 201.3 against 200. A 400 um Metal3 stub drawn onto that
+pin's label from outside the outline was not caught: the deck did not join the stub to the pin's net, and the
+reason was not found, so the fault draws a whole antenna of its own instead. Sign-off's fault run plants it; in a
+scratch copy with only this fault, its faults check caught it in 542 s, nine minutes of them the clean run on the
+whole GDS.
 
 The floorplan check runs in CI on every landing, and so do the four-state and the scan shift simulations, on the
 placed netlist. ``make signoff`` runs all five on the final layout (targets ``own-floorplan``, ``own-scan-shift``,
@@ -68,6 +83,12 @@ fault                         check               bad input                     
                                                   ``6_final.gds``
 ``own_lanes3_four_lanes``     make sim-lanes3     the bench prints a fixed four in   ``FIGURE lanes 4``
                                                   its lanes figure
+``own_antenna_deck_plate``    antenna_deck.py     a gate of 0.13 um2 with no diode,  ``Ant.b_Metal2: polygon:
+                                                  its poly tied to a Metal1 plate of (-199.565,100;...``, ratio
+                                                  50 x 50 um, 100 um west of the     19230.8
+                                                  outline in ``6_final.gds``, the
+                                                  GDS then cut to the plate and the
+                                                  block's south-west corner
 ``views_pin_shift``           check_views.py      ``rx_i[0]`` moved 2 um north in    ``off the drawn metal``
                                                   the LEF
 ``views_obs_layer``           check_views.py      Metal3 obstructions removed        ``FAIL abstract obstructions``

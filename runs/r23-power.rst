@@ -1,4 +1,4 @@
-R23 to R28: release 2.0, workload power
+R23 to R32: release 2.0, workload power
 =======================================
 
 Release 2.0 is a new all-layer revision of the block with release 1.2's function, whose one aim is a lower power on
@@ -171,6 +171,59 @@ driver in its func pass, its later extraction showed no slew or capacitance miss
 at +0.047 ns with the kit's library by its own timing. Sign-off did not judge that database, and a whole build and
 its release run are the next step. R28 was stopped after that failure, before its decks had run.
 
+R29 to R32
+----------
+
+R29 was ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on 736b7b2 (placement in name order, the ECO's
+capacitance buffers) in the development build folder, from placement on. Sign-off passed with the platform's
+library (30 checks) and failed one check with the kit's:
+
+.. code-block:: text
+
+   FAIL  slack        62 of 63 items passed
+           fail setup/func/slow_1p08V_125C: -0.092728 ns (at least 0), gen_lane[1].u_lane/select_q$_DFF_P_/Q to
+           gen_lane[1].u_lane/extend_i[34]$_DFF_P_/D; 1 of 12914 endpoints miss, by 0.09273 ns in all
+
+The ECO's last pass had left that slack at +0.062 ns at global route, but its incremental route moved wires that it
+had not touched. The path's last gate, an ``sg13g2_xor2_1`` (the library has no stronger size), then drove 82.6 fF
+with 1.08 ns of slew and 0.92 ns of delay. Every own check passed on R29's layout, the new kit antenna deck among
+them (31 rules, no item), and so did ``make check-views`` (31 items). The ECO's logs showed two more faults of the
+stage:
+
+* ``repair_timing`` swaps the inputs of commutative gates, which changes no master and no place, and the ECO rerouted
+  only the nets of new, resized or moved cells. R29's func pass swapped pins on 10 cells and its last pass on 4.
+  Whether any of them kept a wire on the wrong pin was not traced; R29's routing and LVS checks passed. Each cell's
+  nets now count as well, and a cell whose nets changed has every net rerouted (852 nets in R30's func pass, against
+  170 in R29's).
+* The last pass ran once. It now runs in up to three rounds, each on its own extraction, and a round whose slack is
+  met copies its input.
+
+R30 was the same command on 2441513, which holds both changes. Its three last rounds each found the same lane path
+and each could only swap pins, whose gain the reroute took back: -0.011, -0.017 and -0.011 ns at the rounds'
+extractions. Sign-off read -0.0265 ns with the kit's library on that path. R30 was stopped during sign-off; every
+other check that had ended passed with both libraries, routing and LVS among them (DRC and mutants had not ended).
+
+R31 ran 7f51667 in a second work tree whose build folder was a copy of R30's, so that every stage up to routing was
+R30's, byte for byte, by its keys. Each last round now puts an ``sg13g2_buf_8`` beside every logic cell that drives
+60 fF or more on a path under the margin, and the buffer drives the wire. The first round buffered the two
+``sg13g2_xor2_1`` of the worst lane paths (lanes 1 and 2), and its extraction gave +0.067 ns with the kit's library;
+the two later rounds needed no ECO. ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS with both configurations (30 and 29 checks):
+setup +0.201 and +0.067 ns, hold +0.068 and +0.050 ns, 31.472 and 31.960 mW (platform's and kit's library). Every own
+check and ``make check-views`` (31 items) passed. Its record is the committed ``runs/signoff.csv`` (b2e4b72).
+
+R32 was the release run
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release NUM_CORES=8
+
+from a fresh clone of b2e4b72 into an empty build folder, started as R31's own checks ended. Its routed database
+equals R29's and R30's byte for byte, and its final DEF (date line aside) and netlist equal R31's. Sign-off gave
+SIGNOFF PASS with both configurations: 31 checks with the platform's library (faults 19 of 19, the new antenna deck
+fault among them; record 23 of 23) and 30 with the kit's (record 23 of 23), with the figures of R31. At a release
+the mutants count the design's bench alone: 28 of 30 and 17 of 20 in control, survivors 25 and 30 (all) and 90,
+96 and 105 (control), the five that the README's open items explain. Every own check (the floorplan's 61 items, scan shift through 8 chains of 698 or 699 flops, the four-state netlist, the file port nets at 293.3 um, TopMetal2, the kit's antenna deck with no item) and ``make check-views`` (31 items) passed, and the whole run took 81 minutes. ``flow/release-2.0-def.sha256`` now holds this DEF's checksum.
+
 Power after
 -----------
 
@@ -232,37 +285,57 @@ buffers in front of the free-running branch, and the flow's own chain adds four 
 because 85% of the registers and their subtrees now idle in the workload, but the tree itself was not improved, and
 more levels cost the free-running branch power that a shallower tree would save.
 
+R31's tree, which the release run rebuilt, is R26's in its cells (1,594 buffers, 66 gates, 24 to 29 and 18 to 26
+cells from the pin), with 219.0 mm of clock wire, 2.620 to 3.710 ns of insertion at the registers and 1.090 ns of
+skew (0.775 midway), from ``make records-clock`` on R31's final database.
+
 Timing on both libraries
 ------------------------
 
-Sign-off of R26, worst slack over every path group (``runs/signoff.csv``):
+Sign-off of R31, worst slack over every path group (``runs/signoff.csv``), with R26's figures beside them:
 
 ========================================== ==================== ====================
-R26                                        platform's library   kit's library
+R31 (R26)                                  platform's library   kit's library
 ========================================== ==================== ====================
-setup, func, slow                          +0.132 ns            +0.052 ns
-setup, shift and capture, slow             +4.902 ns            +4.802 ns
-hold, func, shift and capture, fast        +0.058 ns            +0.051 ns
-clock skew at the registers, midway        0.782 ns             0.782 ns
-port skew                                  0.510 ns             0.509 ns
-clock slew, typical                        111 ps               112 ps
+setup, func, slow                          +0.201 (+0.132) ns   +0.067 (+0.052) ns
+recovery, shift and capture, slow          +4.815 ns            +4.715 ns
+setup, shift and capture, slow             +6.835 ns            +6.740 ns
+hold, func, shift and capture, fast        +0.068 (+0.058) ns   +0.050 (+0.051) ns
+clock skew at the registers, midway        0.775 (0.782) ns     0.775 (0.782) ns
+port skew (shift, slow)                    0.506 (0.510) ns     0.506 (0.509) ns
+clock slew, typical                        111 (111) ps         112 (112) ps
 ========================================== ==================== ====================
 
-The worst setup path on both libraries is the BIST enable from ``bist_men`` into S0, whose budget counts from the
-mean arrival while the SRAM is clocked ahead of its read registers. Release 1.1 had +0.300 and +0.037 ns (R19), with
-the kit's worst on the lanes' select paths. The kit's margin stays small, so a later change near the BIST enables has
-little room.
+R26's record gave +4.902 and +4.802 ns for shift and capture at slow; which check that was is not kept. In R31 the worst
+func setup path on both libraries is the AXI read from ``reg_ack`` into ``s_axi_rdata[15]`` (``clk`` to ``aclk``),
+whose seven hold buffers carry the crossing's hold uncertainty. In R26 it was the BIST enable from ``bist_men`` into
+S0. Release 1.1 had +0.300 and +0.037 ns (R19), with the kit's worst on the lanes' select paths. The kit's margin
+stays small, so a later change on the AXI read or near the BIST enables has little room.
 
 What failed or went unchecked
 -----------------------------
 
-* R23's tree, R24's slew and kit setup misses, the R25 release run stopped by mistake, and R27's stale record,
-  above.
+* R23's tree, R24's slew and kit setup misses, the R25 release run stopped by mistake, R27's stale record, R28's
+  other layout, and R29's and R30's kit setup misses, above.
 * Downsizing cells with slack was not tried: the goal was met without it, and the kit's setup margin is small.
 * Data held still at the lane and combiner inputs was not tried. The lanes' combinational power (6.2 mW for four)
   comes from sweeps that the lanes' gates already bound to 68.7% of the cycles.
 * The SRAM read registers stay on the free-running clock (design review R30), 1.9 mW of sequential power.
 * The offset of the free-running chain, 0.25 ns, comes from tree trials on R23's placement, not from a derivation.
-* No release run passed. R26 passed sign-off as a development run and R27 built the same layout, but R28 did not,
-  and the fixes that followed were not run through a whole build. ``flow/release-2.0-def.sha256`` holds R26's and
-  R27's final DEF, which a release run of the fixed flow will not reproduce, since the buffers' order changes.
+* The release run R32 passed; see above for what it built on.
+* R31's stages up to routing are R30's, which R29's placement fed, so R31 is a whole build of 7f51667 only by the
+  stage keys. The release run is the whole build from an empty folder.
+* The weak-driver rule of the ECO's last rounds (60 fF on a path under the margin) rests on the one lane path of
+  R29 to R31; it was not tried on other layouts. Its first round's global-route estimate read -0.106 ns after the
+  two buffers went in, before repair, while the extraction after routing read +0.067 ns.
+* Rerouting every net of a cell whose nets changed reroutes more than needed: 852 nets in R30's func pass. Only the
+  nets whose pins changed need it; the broader rule was kept because its sign-off passed routing and LVS.
+* A stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it to the gate
+  (from the sign-off command's closing notes), flagged two nets into ``u_score/u_sram0`` in R29's layout: Metal4
+  cumulative ratios of 233.0 and 202.4 against 200, at gates inside the SRAM about 30 um from its pin edge, below
+  the pins ``A_CLK``, ``A_MEN``, ``A_ADDR[1:0]`` and ``A_BIST_EN`` and below ``A_DIN[56]`` and ``A_BIST_DIN[56]``.
+  On R31's layout the same copy gave 229.2 and 202.4 on those two and 200.4 on a third, into ``u_score/u_sram2``
+  about 745 um from the west edge. Those notes let a ratio up to 220 stand at a chip's top. The kit's own deck
+  passes both layouts, and nothing was mended.
+* The block's LEF carries no antenna figures, and its input pins have no diode inside the block (integration notes,
+  Known limitations).

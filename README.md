@@ -11,21 +11,21 @@ It is one flat hard macro in IHP SG13G2, 2085.12 x 1402.38 um, with six RM_IHPSG
 about 33,000 synthesized cells (45,375 placed with scan, spare cells, clock tree and repair), closed at 122.88 MHz
 (8.138 ns) at the slow corner.
 
-![Routed layout of release 2.0, runs R26 and R27](runs/r26-routed.png)
+![Routed layout of release 2.0, runs R31 and R32](runs/r32-routed.png)
 
-**Release 2.0 is not signed off yet.** Its layout met every check, and the power goal, in run R26, the development
-run of commit 9ff19d1 (`make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS with both configurations, every own check
-and `make check-views` passed). The release run R27, a fresh clone of 9ff19d1 into an empty build folder with `make
-signoff SIGNOFF_ARGS=--release NUM_CORES=8`, built R26's layout byte for byte and passed every check but `record`,
-because that commit still held release 1.1's `runs/signoff.csv`. The release run R28 of 3bb059a, which holds R26's
-record, built a different layout from the same inputs and failed `electrical` by 0.6 fF (a register output driving
-300.6 fF against 300). The flow's placement numbered six buffers in the order of their nets' database handles, that
-is of memory addresses, so two builds of one commit can differ (run record R23 to R28). The commit after 3bb059a
-orders them by name and lets the ECO stage buffer capacitance misses as it does slew misses; a release run of it is
-the next step. Release 2.0 is a new revision of every layer, base layers and metals, whose one aim is a lower power
-on the workload at release 1.2's function and release 1.1's clock, targets and footprint:
+**Release 2.0** is run R32, a fresh clone of commit b2e4b72 built into an empty build folder with `make signoff
+SIGNOFF_ARGS=--release NUM_CORES=8`. It gave SIGNOFF PASS with both configurations: 31 checks passed with the flow
+platform's cell library (19 of 19 faults caught, record 23 of 23) and 30 with the kit's (record 23 of 23), in 81
+minutes. Every own check, the kit's antenna deck among them, and `make check-views` (31 items) passed on the same
+layout. R32's final DEF and netlist are R31's byte for byte (R31 is the development run whose record
+`runs/signoff.csv` holds), and its routed database before the ECO is R29's and R30's. Commit b2e4b72 rebuilds
+release 2.0. The run record R23 to R32 gives the runs that led there: R26 and R31 passed as development runs; the
+release runs R27 (a stale record) and R28 (a layout that placement's memory-address order had changed) failed; and
+in R29 and R30 the ECO left the kit's setup short on a lane path. Release 2.0 is a new revision of every layer, base
+layers and metals, whose one aim is a lower power on the workload at release 1.2's function and release 1.1's clock,
+targets and footprint:
 
-| workload power (mW), typical corner | release 1.1 (R22) | release 2.0 (R26) | goal |
+| workload power (mW), typical corner | release 1.1 (R22) | release 2.0 (R32) | goal |
 |---|---|---|---|
 | flow platform's cell library | 39.0 | 31.5 | at most 33.0 |
 | kit's cell library | 39.6 | 32.0 | at most 33.0 |
@@ -49,13 +49,19 @@ accesses, whose Liberty has no access energy, so they are estimates. Against rel
   strobe width from ID[15:0]: two cycles at 0x0101 or more, one at 0x0100.
 - The outline, the pins and the pin order are release 1.1's, and `make check-views` holds the LEF to release 1.1's
   checksum (`flow/release-1.1-lef.sha256`). The Liberty, netlist, SPEF and GDS change. The 22 spare cell groups stay,
-  and `flow/release-2.0-def.sha256` holds the checksum of R26's and R27's final DEF (its date line aside), to be
-  renewed from the release run that signs release 2.0 off, as the start check of a later metal-only fix.
-- The ECO stage puts a buffer beside each driver whose net breaks the slew limit on the extracted wires, and ends
-  with a func setup pass after the scan modes' hold repair.
+  and `flow/release-2.0-def.sha256` holds the checksum of R32's final DEF (its date line aside), the start check of
+  a later metal-only fix.
+- The ECO stage puts a buffer beside each driver whose net breaks the slew or capacitance limit on the extracted
+  wires, and ends with func setup alone, in up to three rounds on their own extractions, after the scan modes' hold
+  repair. Each round puts a buffer beside every logic cell that drives 60 fF or more on a path under its margin, and
+  reroutes every net of a cell that it resized, moved, added or pin-swapped.
+- Placement numbers the segment file's input buffers in the order of their nets' names: it followed database
+  handles, that is memory addresses, before, so that two builds of one commit could differ (R28).
+- A new own check runs the kit's antenna deck on the final GDS (`make own-antenna-deck`), which sign-off's DRC does
+  not run.
 
 The power work, its breakdowns before and after, the clock tree and the runs that failed are in run record R23 to
-R28 (`runs/r23-power.rst`), and the tables in `runs/power/`. Commit 7bc9d06
+R32 (`runs/r23-power.rst`), and the tables in `runs/power/`. Commit 7bc9d06
 rebuilds release 1.2 (and on the way release 1.1), 45339ef release 1.1, and 4e9549f release 1.0. Each needs the
 locked limits, bench and pending list that were in force at its release.
 
@@ -93,33 +99,33 @@ rebuilds release 1.0. R12's layout is that of R10 and R11, with the same final D
 
 Release 1.0's column (R12) is in the README of 4e9549f and in the run records.
 
-| target | specification | R19, release 1.1 | R22, release 1.2 (ECO) | R26, release 2.0 (not released) |
+| target | specification | R19, release 1.1 | R22, release 1.2 (ECO) | R32, release 2.0 |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with `--release`, both configurations | SIGNOFF PASS with both configurations: platform 31 checks, 17 of 17 faults caught; kit's 30 checks | SIGNOFF PASS with all four configurations: release 1.1 as in R19, and the ECO with 32 checks, 3 of 3 faults caught (platform), and 31 (kit) | SIGNOFF PASS with both configurations in R26 (30 and 29 checks, `--record`); release run R27 of the same layout: every check but `record` passed (faults 18 of 18); release run R28: `electrical` FAIL, 300.6 fF against 300 |
+| sign-off verdict | SIGNOFF PASS with `--release`, both configurations | SIGNOFF PASS with both configurations: platform 31 checks, 17 of 17 faults caught; kit's 30 checks | SIGNOFF PASS with all four configurations: release 1.1 as in R19, and the ECO with 32 checks, 3 of 3 faults caught (platform), and 31 (kit) | SIGNOFF PASS with `--release`, both configurations (R32): platform 31 checks, 19 of 19 faults caught, record 23 of 23; kit's 30 checks, record 23 of 23 |
 | function, bit-exact against the model | all bench runs pass | 11 of 11 runs pass, on RTL and on the synthesized and final netlists | 12 of 12 runs of the patched bench pass, on the patched RTL and on its synthesized and the ECO's final netlists | 12 of 12 runs pass, on RTL and on the synthesized and final netlists; the extra bench's 2 runs pass on RTL |
 | sweep length (four lanes) | at most 86 cycles | 64 cycles | 64 cycles | 64 cycles |
 | sweep cycles x lanes | at most 258 | 256 | 256 | 256 |
 | pass-through latency | exactly two cycles | 2 cycles | 2 cycles | 2 cycles |
 | outline | die area at most 2,925,000 um2 | 2085.12 x 1402.38 um, 2,924,131 um2 | unchanged | 2085.12 x 1402.38 um, 2,924,131 um2 (release 1.1's) |
-| planned size | about 30,000 cells | 31,058 logic cells (32,980 synthesized, 44,621 placed with scan, spare cells, tree and repair) | 32,979 synthesized from the patched RTL; 44,621 placed, none added | 30,984 logic cells (32,896 synthesized, 45,375 placed with scan, spare cells, tree and repair) |
+| planned size | about 30,000 cells | 31,058 logic cells (32,980 synthesized, 44,621 placed with scan, spare cells, tree and repair) | 32,979 synthesized from the patched RTL; 44,621 placed, none added | 30,984 logic cells (32,896 synthesized, 45,419 placed with scan, spare cells, tree and repair) |
 | spare cells | 22 groups of ten | 220, 0.49% of the placed cells | 220, 17 of them used by the ECO | 220, 0.48% of the placed cells |
 | starting utilization | 53% | 52.79% after the scan swap; 58.4% final with macros | unchanged | 52.90% after the scan swap; 59.0% final with macros |
-| setup, slow corner, OCV, modes func, shift and capture, both libraries | met | +0.300 ns worst (func, slow, platform library); +0.037 ns (func, slow, kit's library) | +0.300 ns (platform library), +0.037 ns (kit), as release 1.1 | +0.132 ns worst (func, slow, platform library); +0.052 ns (func, slow, kit's library) |
-| hold, every corner, modes func, shift and capture, both libraries | met | +0.069 ns worst (func, shift and capture, fast, platform library); +0.050 ns (func, fast, kit's library) | +0.069 ns (platform library), +0.051 ns (kit) | +0.058 ns worst (func, shift and capture, fast, platform library); +0.051 ns (kit's library) |
-| crossing hold, `aclk` 0 to 1.0 ns after `clk`, ideal clock drivers | met | +0.091 ns (platform library), +0.056 ns (kit), `clk` to `aclk`, fast, `aclk` at 1.0 ns | not recorded again (the ECO changes one `aclk` to `clk` path, `reg_rdata[0]`, with +0.348 ns of hold at fast) | +0.110 ns (platform library), +0.065 ns (kit), `clk` to `aclk`, fast, `aclk` at 1.0 ns |
+| setup, slow corner, OCV, modes func, shift and capture, both libraries | met | +0.300 ns worst (func, slow, platform library); +0.037 ns (func, slow, kit's library) | +0.300 ns (platform library), +0.037 ns (kit), as release 1.1 | +0.201 ns worst (func, slow, platform library); +0.067 ns (func, slow, kit's library) |
+| hold, every corner, modes func, shift and capture, both libraries | met | +0.069 ns worst (func, shift and capture, fast, platform library); +0.050 ns (func, fast, kit's library) | +0.069 ns (platform library), +0.051 ns (kit) | +0.068 ns worst (func, shift and capture, fast, platform library); +0.050 ns (kit's library) |
+| crossing hold, `aclk` 0 to 1.0 ns after `clk`, ideal clock drivers | met | +0.091 ns (platform library), +0.056 ns (kit), `clk` to `aclk`, fast, `aclk` at 1.0 ns | not recorded again (the ECO changes one `aclk` to `clk` path, `reg_rdata[0]`, with +0.348 ns of hold at fast) | +0.105 ns (platform library), +0.060 ns (kit), `clk` to `aclk`, fast, `aclk` at 1.0 ns (R31's records) |
 | clock uncertainty 250 / 400 / 50 ps | in the SDC | passes the sdc check in func, shift and capture | passes the sdc check in func, shift and capture | passes the sdc check in func, shift and capture |
 | port budgets (3.3, 3.7 and 8.1 ns) | in the SDC | passes the sdc check in func, shift and capture | passes the sdc check in func, shift and capture | passes the sdc check in func, shift and capture; port registers and SRAMs within the clocks check's reach of the mean |
 | scan chains balanced | within 10% | 8 chains of 698 flops, shifted through on the final netlist | the same 8 chains of 698 flops, shifted through on the ECO's final netlist; the hold register is accepted by name | 8 chains of 698 or 699 flops (the hold register included), shifted through on the final netlist |
-| longest segment-file port net | 400 um routed | 283.3 um | 283.3 um | 293.8 um |
+| longest segment-file port net | 400 um routed | 283.3 um | 283.3 um | 293.3 um |
 | static IR drop | 3% per rail | 0.096% (estimate: typical-corner power) | 0.096% (estimate: typical-corner power) | 0.101% (estimate: typical-corner power) |
-| DRC and LVS (kit decks) | clean | both clean (862 DRC rules; SRAM inner cells black-boxed by the kit) | both clean | both clean (R27, R26's layout) |
-| routing, antennas | clean | 0 router markers, antenna check passes | 0 router markers, antenna check passes | 0 router markers, antenna check passes |
+| DRC and LVS (kit decks) | clean | both clean (862 DRC rules; SRAM inner cells black-boxed by the kit) | both clean | both clean |
+| routing, antennas | clean | 0 router markers, antenna check passes | 0 router markers, antenna check passes | 0 router markers, antenna check passes; the kit's antenna deck finds nothing (own check) |
 | TopMetal2 | none (chip's layer) | no shape | no shape | no shape |
 | abstract obstructions | Metal1 to TopMetal1 over the outline, open only at pins | Metal1 to TopMetal1, nothing open outside pin clearances, 623 of 623 pins reachable | the LEF is release 1.1's, byte for byte | the LEF is release 1.1's, byte for byte (`make check-views`) |
 | line and branch coverage | 90% each | lines 99.77% (855 of 857), branches 99.18% (363 of 366) | lines 99.77% (860 of 862), branches 99.46% (366 of 368) | lines 99.8%, branches 95.4% by the design's bench alone (100% and 95.9% with the extra bench) |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85%) | 28 of 30 (93.3%), 17 of 20 in control (85%); own mutants on the changed lines 12 of 12 | 28 of 30 (93.3%), 17 of 20 in control (85%) by the design's bench, which binds at a release; 29 of 30 and 18 of 20 with the extra bench |
 | power on the workload | 20 to 40 mW planned | 39.0 mW, 39.6 mW with the kit's library (estimate: typical corner, SRAM accesses not modelled) | 39.0 mW, 39.6 mW with the kit's library (estimate, as release 1.1) | 31.5 mW, 32.0 mW with the kit's library (estimate: typical corner, SRAM accesses not modelled) |
-| workload power goal of release 2.0 | at most 33.0 mW with both libraries | -- | -- | met: 31.476 mW (platform library), 31.963 mW (kit's), run R26 |
+| workload power goal of release 2.0 | at most 33.0 mW with both libraries | -- | -- | met: 31.472 mW (platform library), 31.960 mW (kit's), run R32 |
 | views against the layout | within 0.163 ns a port | worst 0.114 ns (hold, `s_axi_bvalid`, slow) | worst 0.114 ns (hold, `s_axi_bvalid`, slow) | worst 0.128 ns (hold, `scan_out[7]`, slow) |
 | metal-only change | only Metal1 to Metal3, Via1 and Via2 | -- | frozen check 12 of 12: cells added, removed, moved and resized 0; 44 nets rerouted (27 touched, 17 new); Metal4 and up unchanged | -- (new base layers) |
 
@@ -131,18 +137,21 @@ the layout and its decks, the power grid, scan, the views and the integration no
 Release 1.1 added timing in mode capture and on the kit's cell library at every corner, the crossing hold over the
 whole `aclk` window with ideal clock drivers, and the full abstract. Release 1.2 (R22) added the two-cycle strobe as
 a metal-only ECO. Release 2.0 brings that function into the RTL and met the power goal of at most 33.0 mW with
-both cell libraries, with every target of release 1.1 checked again on the new layout in R26; its release run is
-still to pass (above).
+both cell libraries, with every target of release 1.1 checked again on the new layout in its release run R32.
 
 Open, each written down with its reason:
 
-- Release 2.0 has no passing release run. R27 (9ff19d1) failed only `record`, since its commit held release 1.1's
-  record; R28 (3bb059a) built another layout from the same inputs and failed `electrical` by 0.6 fF. The placement
-  stage numbered the segment file's input buffers in the order of their nets' database handles, which follow memory
-  addresses, so builds of one commit could differ. The commit after 3bb059a orders those nets by name, and the ECO
-  stage now buffers a driver whose net breaks the capacitance limit on the extracted wires, as it did for slew. Both
-  changes were run only in part (run record R23 to R28, section What failed or went unchecked); the full release
-  run of that commit is the next step, and `flow/release-2.0-def.sha256` must then be renewed from it.
+- The ECO's last func setup rounds put a buffer beside each logic cell that drives 60 fF or more on a path under
+  the margin. The threshold comes from the one lane path that failed the kit's setup in R29 and R30 (an
+  `sg13g2_xor2_1` on 82.6 fF), not from a derivation, and the rule was tried on no other layout. The ECO also reroutes
+  every net of a cell whose nets changed, 852 nets in R30's func pass where only the changed pins' nets need it.
+- The block's LEF, release 1.1's, carries no antenna figures, and 361 of its 375 input pins drive one gate each with
+  no diode inside the block (R29). The integration notes ask the chip to put a diode beside each input pin that it
+  reaches above Metal3 or over a long run. The kit's antenna deck finds nothing in the block's GDS.
+- A stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it (from the sign-off
+  command's closing notes), flags three nets into two score SRAMs in R31's layout, with cumulative ratios of 229.2,
+  202.4 and 200.4 against 200 at gates inside the SRAM. The kit's own deck passes them; nothing was mended (run
+  record R23 to R32).
 - The SRAM read registers (384 flops, 1.9 mW of sequential power in R23) stay on the free-running clock. A gate on
   them would add enables whose stuck-on mutants the bench cannot catch, since the SRAM model holds its output
   between reads, and that sign-off's proof cannot settle, since it cuts out the macro. The goal is met without them.
@@ -152,7 +161,7 @@ Open, each written down with its reason:
   they count as survivors, and the bars still hold (28 of 30, 17 of 20 in control).
 - The tree builder balances each gate's clock pin with its subtree's delay, yet left the free-running registers
   ahead of the gated ones. The chain at the free-running root is sized by the flow on each layout to an offset of
-  0.25 ns, a figure found in tree trials on R23's placement (run record R23 to R28), not derived.
+  0.25 ns, a figure found in tree trials on R23's placement (run record R23 to R32), not derived.
 - Moving the gates to the centre of their registers made no measurable difference to the tree's arrivals in a trial
   against the placer's own positions; it is kept because each gated branch is then short.
 - The window-start gate of the capture unit opens on a change of `tracking`. Its stuck-on mutant is equivalent only
@@ -186,8 +195,7 @@ Open, each written down with its reason:
 `cts`, `route`, `eco`, `finish`), the hand-off views with their check, the sign-off command with both
 configurations side by side, then the project's own checks. The layout stages always run on 8 threads, and
 `NUM_CORES` sets only the jobs of the sign-off command, each configuration with `NUM_CORES` jobs. From an empty build
-folder with `NUM_CORES=8`, R19 (release 1.1) took 57 minutes and R27 (release 2.0's layout) about 75 beside
-another sign-off run. `make views` alone
+folder with `NUM_CORES=8`, R19 (release 1.1) took 57 minutes and R32 (release 2.0) 81. `make views` alone
 writes the views into `build/views/` and checks them:
 
 | view | contents |
@@ -235,8 +243,9 @@ on the placed database with both configurations.
 `make signoff` runs every check in modes func, shift and capture with both cell libraries on the final layout, then
 the project's own checks on the layout and its views: the scan shift simulation through every chain of the final
 netlist, the four-state simulation of the final netlist, the floorplan check (utilization and chain balance among
-others), the longest routed segment-file port net against 400 um, TopMetal2 use and spacing in the GDS, and `make
-check-views`, which also holds the LEF to release 1.1's checksum. Any miss fails the target.
+others), the longest routed segment-file port net against 400 um, TopMetal2 use and spacing in the GDS, the kit's
+antenna deck on the GDS (about ten minutes; sign-off's DRC does not run it), and `make check-views`, which also holds
+the LEF to release 1.1's checksum. Any miss fails the target.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` adds the faults that need the layout.
 `make -n signoff` prints the recipe and builds nothing.
 
@@ -262,5 +271,5 @@ The RTL was frozen with R10's sign-off. Release 1.1 changed it twice, each time 
 in its commit: 8177326 (each lane registers its phase select) and 923a8be (each lane registers its code slice, and
 the ROM is the table alone). Release 2.0 changed it twice: 77cdea1 brings release 1.2's two-cycle strobe and ID into
 the RTL with the hold register as a scan flop (design review R29), and 1b9c847 adds the clock gates that the power
-breakdown of R22 called for (run record R23 to R28). An RTL change needs a reason from a report, a review or a
+breakdown of R22 called for (run record R23 to R32). An RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
