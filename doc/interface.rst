@@ -3,7 +3,7 @@ Olingo-CSE interface
 
 This document gives everything that is seen at the ports and registers of ``olingo_cse``: the ports and their
 timing, the register map, the search as firmware runs it, resets, BIST and scan, and the outcome wherever two requests
-meet on one address or resource. A cycle is a ``clk`` cycle unless it says ``aclk``. It describes release 2.0.
+meet on one address or resource. A cycle is a ``clk`` cycle unless it says ``aclk``. It describes release 3.0.
 Earlier releases differ from it at the ports and registers only in the width of ``subframe_strobe`` and in the ID
 value.
 
@@ -78,8 +78,9 @@ writable register. ``awprot`` and ``arprot`` are ignored. Fields not listed read
 ======= =============== ===== =============================================================================
 offset  name            type  fields
 ======= =============== ===== =============================================================================
-0x000   ID              RO    [31:0] 0x4F4C0100 in releases 1.0 and 1.1, 0x4F4C0101 in release 1.2 and
-                              0x4F4C0200 in release 2.0, [15:8] base-layer revision, [7:0] metal revision
+0x000   ID              RO    [31:0] 0x4F4C0100 in releases 1.0 and 1.1, 0x4F4C0101 in release 1.2,
+                              0x4F4C0200 in release 2.0 and 0x4F4C0300 in release 3.0, [15:8] base-layer
+                              revision, [7:0] metal revision
 0x004   CAPABILITY      RO    [3:0] LANES, [15:8] sweep cycles ``ceil(256 / LANES)``, [23:16] codes (32)
 0x008   CONTROL         WO    [0] START, [1] STOP; reads 0
 0x00C   ACCUM           RW    [6:0] accumulation count ``N``, 1 to 85, reset 4
@@ -150,11 +151,11 @@ whichever ``clk`` edge its own edge falls on. A one-cycle pulse is missed in one
 
 Firmware tells the strobe width from ID[15:0], the base-layer and metal revisions read together:
 
-* 0x0101 or more (releases 1.2 and 2.0): two cycles.
+* 0x0101 or more (releases 1.2, 2.0 and 3.0): two cycles.
 * 0x0100 (releases 1.0 and 1.1): one cycle.
 
-This rule replaces the one published with release 1.2, which looked at byte 0 alone. Byte 0 of release 2.0 is 0, so
-that rule would take release 2.0 for a one-cycle release.
+This rule replaces the one published with release 1.2, which looked at byte 0 alone. Byte 0 of releases 2.0 and 3.0 is 0, so
+that rule would take either for a one-cycle release.
 
 When requests meet
 ------------------

@@ -19,7 +19,7 @@ MIDAMBLE = 128
 SHIFTS = 16
 S1 = (1, 0, 2, 1)
 S2 = (3, 2, 3, 0)
-ID = 0x4F4C0200                                    # byte 1 is the base-layer revision, byte 0 the metal revision
+ID = 0x4F4C0300                                    # byte 1 is the base-layer revision, byte 0 the metal revision
 
 CODE_BITS = np.array(codes(), dtype=np.int64)
 CODE_SIGNS = 1 - 2 * CODE_BITS

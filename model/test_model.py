@@ -190,8 +190,8 @@ def test_test_mode_gives_one_cycle():
 
 def test_id_holds_the_revisions():
     # byte 1 is the base-layer revision, byte 0 the metal revision; the strobe is two cycles wide from 0x0101
-    assert model.ID == 0x4F4C0200
-    assert (model.ID >> 8) & 0xFF == 2
+    assert model.ID == 0x4F4C0300
+    assert (model.ID >> 8) & 0xFF == 3
     assert model.ID & 0xFF == 0
     assert model.ID & 0xFFFF >= 0x0101
 
