@@ -154,8 +154,8 @@ Firmware tells the strobe width from ID[15:0], the base-layer and metal revision
 * 0x0101 or more (releases 1.2, 2.0 and 3.0): two cycles.
 * 0x0100 (releases 1.0 and 1.1): one cycle.
 
-This rule replaces the one published with release 1.2, which looked at byte 0 alone. Byte 0 of releases 2.0 and 3.0 is 0, so
-that rule would take either for a one-cycle release.
+This rule replaces the one published with release 1.2, which looked at byte 0 alone. Byte 0 of releases 2.0 and 3.0
+is 0, so that rule would take either for a one-cycle release.
 
 When requests meet
 ------------------
