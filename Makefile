@@ -28,6 +28,14 @@ export PLACE_DENSITY = 0.62
 export FLOW_BUILD = $(abspath $(BUILD))
 export FLOW_SCRIPTS = $(CURDIR)/flow
 
+# SRAM VIEW
+# Every stage from the floor plan on, and sign-off, read a copy of the SRAM's LEF whose input gate areas leave
+# room for the metal inside the macro, so that the router's antenna repair holds the whole ratio. Synthesis
+# keeps the kit's own.
+SRAM_KIT_LEF := $(ADDITIONAL_LEFS)
+SRAM_LEF = $(BUILD)/$(SRAM).lef
+export ADDITIONAL_LEFS = $(abspath $(SRAM_LEF))
+
 .PHONY: synth floorplan pdn place flow-ci check-floorplan early clean-flow xcheck scan-shift model-test sim-lanes3 ci
 
 # STAGE KEYS
@@ -39,7 +47,7 @@ stage_key = $(shell { printf '%s\n' '$(2)'; cat $(1); } | sha256sum | cut -c1-16
 SDC_HELPER = /opt/signoff/sdc.tcl
 SYNTH_KEY := $(call stage_key,$(VERILOG_FILES) $(SDC_FILE) $(SDC_HELPER) flow/config.mk,$(patsubst $(CURDIR)/%,%,$(VERILOG_FILES)) $(shell yosys -V) \
   threads=$(FLOW_THREADS))
-FLOORPLAN_KEY := $(call stage_key,flow/floorplan.tcl flow/scan.tcl $(SDC_FILE),$(SYNTH_KEY) \
+FLOORPLAN_KEY := $(call stage_key,flow/floorplan.tcl flow/scan.tcl $(SDC_FILE) scripts/sram_antenna_lef.py $(SRAM_KIT_LEF),$(SYNTH_KEY) \
   $(CORE_UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) $(PLACE_DENSITY) $(shell openroad -version))
 PDN_KEY := $(call stage_key,flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call stage_key,flow/place.tcl flow/scan.tcl flow/fences.tcl,$(PDN_KEY) $(PLACE_DENSITY) $(SCAN_CHAINS) \
@@ -72,10 +80,15 @@ $(call stamp,synth,$(SYNTH_KEY)): | $(STAMPS)
 	cp $(BUILD)/orfs/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.log $(BUILD)/synth.log
 	touch $@
 
+# The copy is written only when its content changes.
+.PHONY: sram-lef
+sram-lef: | $(STAMPS)
+	python3 scripts/sram_antenna_lef.py $(SRAM_KIT_LEF) $(SRAM_LEF)
+
 # FLOOR PLAN, SCAN SWAP AND POWER GRID
 floorplan: $(call stamp,floorplan,$(FLOORPLAN_KEY))
 
-$(call stamp,floorplan,$(FLOORPLAN_KEY)): $(call stamp,synth,$(SYNTH_KEY))
+$(call stamp,floorplan,$(FLOORPLAN_KEY)): $(call stamp,synth,$(SYNTH_KEY)) | sram-lef
 	rm -f $(STAMPS)/floorplan.*
 	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 	touch $@
@@ -157,7 +170,7 @@ PYTHON_EXE ?= python3
 FINAL_CHECKS = build/checks/final
 SIGNOFF_LOGS = build/checks/signoff
 OWN_MAKE = $(MAKE)
-signoff: finish
+signoff: finish sram-lef
 	status=0; \
 	$(OWN_MAKE) views || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
@@ -194,7 +207,7 @@ own-antenna-deck: finish
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants, then the flow through placement with its checks, then the constraints
 # judged on the placed database.
-ci: model-test
+ci: model-test sram-lef
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
 	$(MAKE) flow-ci xcheck scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff-early -j $(NUM_CORES)

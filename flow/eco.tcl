@@ -251,6 +251,10 @@ if {$final} {
   }
 }
 
+# A repair that buffers a port net can leave its diode behind the new cell.
+source $::env(FLOW_SCRIPTS)/input_diodes.tcl
+protect_inputs $block
+
 source $::env(FLOW_SCRIPTS)/fences.tcl
 adopt_fence_buffers $block
 
@@ -368,6 +372,7 @@ while {[check_antennas -report_file $reports/antenna_eco_$mode.rpt] > 0 && $ante
   incr antenna_rounds
 }
 puts "Mode $mode, ECO antenna diodes: $diodes"
+check_input_diodes $block
 global_connect
 write_db $::env(ECO_OUTPUT)
 puts "Mode $mode, ECO detailed route violations: $violations"

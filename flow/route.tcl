@@ -51,6 +51,26 @@ proc routed_overflow {log} {
   return $overflow
 }
 
+# INPUT DIODES
+# The clock tree and its hold repair are in, so each diode joins the net that the port keeps. Only the diodes
+# move while they are legalized.
+source $::env(FLOW_SCRIPTS)/input_diodes.tcl
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+protect_inputs $block
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+check_input_diodes $block
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry most pin access, so they keep the most room for the detailed router.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -78,6 +98,7 @@ if {[setup_slack] < 0.0 || [hold_slack] < 0.0} {
   # Hold delay can land on paths that already miss setup (R10: lane paths from -0.29 to -0.51 ns), so
   # setup is repaired once more, with no margin.
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffer_removal
+  protect_inputs $block
   detailed_placement
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -verbose \
@@ -105,6 +126,8 @@ if {$overflow > 0 || [setup_slack] < -0.6} {
   report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout}
   error "global route not ready for detailed routing (overflow $overflow, see $reports/congestion.rpt)"
 }
+
+check_input_diodes $block
 
 # FILL
 # Plain fill only, placed before detailed routing. The kit's decap cells break Metal1 spacing (M1.b).

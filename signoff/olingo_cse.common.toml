@@ -22,8 +22,11 @@ sdc = ["constraints/test.sdc"]
 vars = { TEST_SCAN_EN = "0" }
 
 # MACROS
+# The LEF is the flow's run-time copy, whose input gate areas are scaled for the metal inside the macro, so that
+# the antenna check counts the nets into the SRAMs as the router repaired them.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$flow/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
 # UNUSED AXI BITS
 [[allow]]
