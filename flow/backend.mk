@@ -12,7 +12,7 @@ BACKEND_OPENROAD = $(OPENROAD)
 .PHONY: cts route eco finish
 
 CTS_KEY := $(call stage_key,flow/cts.tcl flow/bist_fanout.tcl $(SDC_FILE) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS),$(PLACE_KEY))
-ROUTE_KEY := $(call stage_key,flow/route.tcl flow/input_diodes.tcl,$(CTS_KEY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+ROUTE_KEY := $(call stage_key,flow/route.tcl flow/input_diodes.tcl flow/fences.tcl,$(CTS_KEY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 ECO_KEY := $(call stage_key,flow/eco.tcl flow/backend.mk flow/fences.tcl flow/extract.tcl constraints/test.sdc $(PLATFORM_DIR)/rcx_patterns.rules,$(ROUTE_KEY))
 FINISH_KEY := $(call stage_key,flow/finish.tcl scripts/layout_png.tcl $(GDS_FILES) \
   $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,$(ECO_KEY))

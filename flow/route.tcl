@@ -99,6 +99,11 @@ if {[setup_slack] < 0.0 || [hold_slack] < 0.0} {
   # setup is repaired once more, with no margin.
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffer_removal
   protect_inputs $block
+
+  # A repair buffer inside a fence joins its group, or legalization moves it out: two lane buffers went
+  # 190 um from their gates and took lane setup from +0.061 to -0.755 ns (R33).
+  source $::env(FLOW_SCRIPTS)/fences.tcl
+  adopt_fence_buffers $block
   detailed_placement
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -verbose \
