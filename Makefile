@@ -161,10 +161,11 @@ PYTHON_EXE ?= python3
 
 # SIGN-OFF
 # The final layout with the flow platform's cell library and with the kit's (the variant), side by side, then the
-# project's own checks on the layout and the hand-off views. Every check runs even when an earlier one fails, and
+# project's own checks on the layout and the hand-off views, four at a time. Every check runs even when an earlier one fails, and
 # any failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv; --release also plants the faults
 # that need the layout.
-.PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2 own-antenna-deck
+.PHONY: signoff own-checks own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2 own-antenna-deck \
+  own-antenna-strict
 # The own checks are called through OWN_MAKE, not $(MAKE), because make runs any recipe line that names
 # $(MAKE) even under -n: 'make -n signoff' prints this recipe and builds nothing.
 FINAL_CHECKS = build/checks/final
@@ -179,10 +180,10 @@ signoff: finish sram-lef
 	wait $$base || status=1; \
 	wait $$variant || status=1; \
 	cat $(SIGNOFF_LOGS)/base.txt $(SIGNOFF_LOGS)/kitlib.txt; \
-	$(OWN_MAKE) -k own-checks check-views || status=1; \
+	$(OWN_MAKE) -k -j4 -Otarget own-checks check-views || status=1; \
 	exit $$status
 
-own-checks: own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2 own-antenna-deck
+own-checks: own-floorplan own-scan-shift own-xcheck own-file-ports own-tm2 own-antenna-deck own-antenna-strict
 
 own-floorplan: finish
 	openroad -python -no_init -exit scripts/check_floorplan.py $(BUILD)/place.odb
@@ -203,6 +204,10 @@ own-tm2: finish
 # The kit's antenna deck, which sign-off's DRC does not run (its antenna check is the router's).
 own-antenna-deck: finish
 	$(PYTHON_EXE) scripts/antenna_deck.py $(BUILD)/6_final.gds --work $(FINAL_CHECKS)/antenna_deck --threads 4
+
+# The strict copy of the kit's antenna deck, which counts a diode only from the layer that joins it.
+own-antenna-strict: finish
+	$(PYTHON_EXE) scripts/antenna_deck.py $(BUILD)/6_final.gds --strict --work $(FINAL_CHECKS)/antenna_strict --threads 4
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants, then the flow through placement with its checks, then the constraints

@@ -87,6 +87,15 @@ says = "Ant.b_Metal2: polygon: (-199.565,100;-199.565,101;-199.435,101;-199.435,
 needs = ["build/flow/6_final.gds"]
 release = true
 
+# the strict antenna deck
+[[fault]]
+name = "own_antenna_strict_metal2_diode"
+build = "$PYTHON_EXE tests/faults/own_antenna_strict_metal2_diode.py"
+command = "$PYTHON_EXE scripts/antenna_deck.py build/flow/6_final.gds --strict --work build/checks/antenna_strict_fault --threads 4"
+says = "Ant.b_Metal2: polygon: (-199.565,40;-199.565,41;-199.435,41;-199.435,40), cumulative ratio 307.7"
+needs = ["build/flow/6_final.gds"]
+release = true
+
 # three lanes
 [[fault]]
 name = "own_lanes3_four_lanes"

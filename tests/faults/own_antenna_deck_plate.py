@@ -1,5 +1,5 @@
 # deliberate test bug: a transistor gate with no diode, its poly tied by a contact to a Metal1 plate of 50 x 50 um,
-# is drawn 100 um west of the outline in the final GDS: 2,500 um2 of metal on a gate of 0.13 um2 breaks Ant.b.
+# is drawn 200 um west of the outline in the final GDS: 2,500 um2 of metal on a gate of 0.13 um2 breaks Ant.b.
 # The GDS is then cut down to the plate and the block's south-west corner (150 x 200 um of it), still named as
 # the block, so that the check's ten-minute deck runs in seconds on the planted file; the clean copy is judged
 # whole. Runs with $PYTHON_EXE, for its klayout module.
