@@ -35,7 +35,7 @@ TIMING_RECORDS = $(foreach mode,$(RECORD_MODES),$(call record_names,records-timi
 CLOCK_RECORDS = $(call record_names,records-clock-tree-)
 CROSSING_RECORDS = $(call record_names,records-crossing-hold-)
 
-.PHONY: records-timing records-clock records-route records-place records-power $(TIMING_RECORDS) $(CLOCK_RECORDS) \
+.PHONY: records-timing records-clock records-route records-place records-power records-diodes $(TIMING_RECORDS) $(CLOCK_RECORDS) \
   $(CROSSING_RECORDS)
 
 records-timing: $(TIMING_RECORDS)
@@ -60,9 +60,24 @@ $(CROSSING_RECORDS): records-crossing-hold-%:
 	$(call record_session,func,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 	  $(RECORD_OPENROAD) -log $(RECORDS)/crossing_hold_$*.log scripts/crossing_hold.tcl
 
+# Port transitions, port net loads and port budgets, in mode func: records-ports-<corner>_<library>
+PORT_RECORDS = $(call record_names,records-ports-)
+.PHONY: records-ports $(PORT_RECORDS)
+
+records-ports: $(PORT_RECORDS)
+
+$(PORT_RECORDS): records-ports-%:
+	mkdir -p $(RECORDS)
+	$(call record_session,func,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  $(RECORD_OPENROAD) -log $(RECORDS)/ports_$*.log scripts/port_records.tcl
+
 records-route:
 	mkdir -p $(RECORDS)
 	python3 scripts/route_usage.py $(BUILD)/route.log $(RECORDS)/route_usage.txt
+
+records-diodes:
+	mkdir -p $(RECORDS)
+	openroad -python -no_init -exit scripts/diode_records.py $(BUILD)/6_final.odb $(RECORDS)/diodes.txt
 
 records-place:
 	mkdir -p $(RECORDS)
