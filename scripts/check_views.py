@@ -64,6 +64,24 @@ EMPTY_KIT_CELLS = [
 ]
 SESSION_TIMEOUT = 900
 
+# Antenna figures of the abstract, in the order an abstract writer puts them after a pin's USE line
+ANTENNA_ORDER = ["ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA", "ANTENNAMODEL",
+                 "ANTENNAGATEAREA"]
+KIT_CELL_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
+DIODE = "sg13g2_antennanp"
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+# A protected input's diffusion figure is 1.0 um2, not the diode's 2.0154: with it the technology LEF's rule gives
+# a chip router the cumulative ratio limit 3,200 + (1.0 - 0.16) x 20,000 = 20,000, the kit deck's limit for a net
+# with a diode.
+PROTECTED_DIFF_AREA = 1.0
+
+# A figure matches its recount within 0.1% or 0.0005 um2, whichever is larger. The LEF rounds to 0.0001 um2 and
+# the recount is exact on the DEF grid, so only a real difference in the wire or the cells goes past.
+ANTENNA_RELATIVE = 0.001
+ANTENNA_ABSOLUTE = 0.0005
+ANTENNA_TIMEOUT = 300
+
 results = []
 
 
@@ -129,13 +147,16 @@ def read_lef(path):
         elif where == "macro" and len(words) == 3 and words[0] == "ORIGIN":
             lef["origin"] = (size(words[1]), size(words[2]))
         elif where == "macro" and len(words) == 2 and words[0] == "PIN":
-            pin = {"direction": None, "use": "SIGNAL", "rects": []}
+            pin = {"direction": None, "use": "SIGNAL", "used": False, "rects": [], "antenna": new_antenna()}
             lef["pins"][words[1]] = pin
             context.append("pin")
         elif where == "pin" and len(words) == 2 and words[0] == "DIRECTION":
             pin["direction"] = words[1]
         elif where == "pin" and len(words) == 2 and words[0] == "USE":
             pin["use"] = words[1]
+            pin["used"] = True
+        elif where == "pin" and words[0].startswith("ANTENNA"):
+            read_antenna(pin, words, raw, f"{path.name} line {number}")
         elif where == "pin" and len(words) == 2 and words[0] == "SHAPE":
             pass
         elif where == "pin" and line == "PORT":
@@ -165,6 +186,51 @@ def read_lef(path):
     if context or lef["macro"] is None or lef["size"] is None:
         raise Unreadable(f"{path.name}: no complete MACRO with a SIZE")
     return lef
+
+
+def new_antenna():
+    return {"metal": {}, "cut": {}, "diff": None, "model": None, "gate": None, "ranks": [], "format": []}
+
+
+def read_antenna(pin, words, raw, where):
+    """One ANTENNA line of a pin: its figure, and any break from the order and indent an abstract writer keeps."""
+    antenna = pin["antenna"]
+    kind = words[0]
+    if kind not in ANTENNA_ORDER:
+        raise Unreadable(f"{where} unparsed: {raw.strip()}")
+    indent = 6 if kind == "ANTENNAGATEAREA" else 4
+    if not raw.startswith(" " * indent + "A"):
+        antenna["format"].append(f"{kind} not indented by {indent}")
+    if not pin["used"]:
+        antenna["format"].append(f"{kind} before USE")
+    rank = ANTENNA_ORDER.index(kind)
+    if antenna["ranks"] and rank < antenna["ranks"][-1]:
+        antenna["format"].append(f"{kind} after {ANTENNA_ORDER[antenna['ranks'][-1]]}")
+    antenna["ranks"].append(rank)
+    if kind == "ANTENNAMODEL":
+        if len(words) != 2 or antenna["model"] is not None:
+            antenna["format"].append(f"ANTENNAMODEL {' '.join(words[1:])} given again or malformed")
+        antenna["model"] = " ".join(words[1:])
+        return
+    layered = kind in ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA")
+    if not (len(words) == 4 and words[2] == "LAYER" or len(words) == 2 and not layered):
+        raise Unreadable(f"{where} unparsed: {raw.strip()}")
+    try:
+        value = float(words[1])
+    except ValueError:
+        raise Unreadable(f"{where} unparsed number: {raw.strip()}")
+    if layered:
+        table = antenna["metal" if kind == "ANTENNAPARTIALMETALAREA" else "cut"]
+        if words[3] in table:
+            antenna["format"].append(f"{kind} on {words[3]} given twice")
+        table[words[3]] = value
+        return
+    key = "diff" if kind == "ANTENNADIFFAREA" else "gate"
+    if antenna[key] is not None:
+        antenna["format"].append(f"{kind} given twice")
+    if key == "gate" and antenna["model"] is None:
+        antenna["format"].append(f"{kind} outside an ANTENNAMODEL")
+    antenna[key] = value
 
 
 def read_spacing(path, units):
@@ -600,6 +666,547 @@ def check_cells(layout, masters):
           f"list{first(unlisted)}, {len(kit_full)} that the kit holds drawn{first(kit_full)})")
 
 
+# ANTENNA
+def def_words(text):
+    return text.replace("(", " ( ").replace(")", " ) ").split()
+
+
+def lef_box_area(values, units):
+    x1, y1, x2, y2 = (round(float(value) * units) for value in values)
+    return abs(x2 - x1) * abs(y2 - y1)
+
+
+def polygon_area(points):
+    return abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def read_tech(path, units):
+    """Layer types and default widths, the area of each via on each of its layers, and the widths of non-default
+    rules, in database units."""
+    tech = {"layers": {}, "vias": {}, "rules": {}}
+    block = None
+    inner = None
+    via_layer = None
+
+    def via_shape(via, words, number):
+        if words[0].upper() == "LAYER" and len(words) == 2:
+            return words[1]
+        if words[0].upper() == "RESISTANCE":
+            return via_layer
+        if via_layer is None:
+            raise Unreadable(f"{path.name} line {number}: via shape before LAYER")
+        if words[0].upper() == "RECT" and len(words) == 5:
+            area = lef_box_area(words[1:], units)
+        elif words[0].upper() == "POLYGON" and len(words) >= 7 and len(words) % 2 == 1:
+            values = [round(float(value) * units) for value in words[1:]]
+            area = polygon_area(list(zip(values[::2], values[1::2])))
+        else:
+            raise Unreadable(f"{path.name} line {number} unparsed in via {block[1]}: {' '.join(words)}")
+        via[via_layer] = via.get(via_layer, 0) + area
+        return via_layer
+
+    for number, raw in enumerate(path.read_text().splitlines(), 1):
+        words = raw.split("#")[0].strip().rstrip(";").split()
+        if not words:
+            continue
+        key = words[0].upper()
+        if block is None:
+            if key in ("LAYER", "VIA", "VIARULE", "NONDEFAULTRULE", "SITE", "MACRO") and len(words) >= 2:
+                block = (key, words[1])
+                via_layer = None
+                if key == "LAYER":
+                    tech["layers"][words[1]] = {"type": None, "width": None}
+                elif key == "VIA":
+                    tech["vias"][words[1]] = {}
+                elif key == "NONDEFAULTRULE":
+                    tech["rules"][words[1]] = {}
+            elif key in ("UNITS", "PROPERTYDEFINITIONS") and len(words) == 1:
+                block = (key, key)
+            elif raw.split("#")[0].strip().endswith(";") or words == ["END", "LIBRARY"]:
+                pass
+            else:
+                raise Unreadable(f"{path.name} line {number} unparsed: {raw.strip()}")
+            continue
+        kind, name = block
+        if inner is None and len(words) == 2 and key == "END" and words[1] == name:
+            block = None
+        elif kind == "LAYER" and key == "TYPE" and len(words) == 2:
+            tech["layers"][name]["type"] = words[1]
+        elif kind == "LAYER" and key == "WIDTH" and len(words) == 2:
+            tech["layers"][name]["width"] = round(float(words[1]) * units)
+        elif kind == "VIA":
+            if key == "VIARULE":
+                raise Unreadable(f"{path.name} line {number}: via {name} is generated from a rule, not counted")
+            via_layer = via_shape(tech["vias"][name], words, number)
+        elif kind == "NONDEFAULTRULE" and inner is None and key in ("LAYER", "VIA") and len(words) >= 2:
+            inner = (key, words[1])
+            via_layer = None
+            if key == "VIA":
+                tech["vias"][words[1]] = {}
+        elif kind == "NONDEFAULTRULE" and inner is not None:
+            if len(words) == 2 and key == "END" and words[1] == inner[1]:
+                inner = None
+            elif inner[0] == "LAYER" and key == "WIDTH" and len(words) == 2:
+                tech["rules"][name][inner[1]] = round(float(words[1]) * units)
+            elif inner[0] == "LAYER" and key == "WIREEXTENSION":
+                raise Unreadable(f"{path.name} line {number}: rule {name} sets a wire extension, not counted")
+            elif inner[0] == "VIA":
+                via_layer = via_shape(tech["vias"][inner[1]], words, number)
+    if block is not None:
+        raise Unreadable(f"{path.name}: {block[0]} {block[1]} left open")
+    routing = [name for name, layer in tech["layers"].items() if layer["type"] == "ROUTING"]
+    unsized = [name for name in routing if not tech["layers"][name]["width"]]
+    if not routing or unsized:
+        raise Unreadable(f"{path.name}: routing layers {routing}, without a width {unsized}")
+    return tech
+
+
+def read_cell_antenna(paths):
+    """{master: {pin: (direction, gate area, diffusion area)}} from the cell LEFs. A cell that gives the same gate
+    under several layers has the largest entry as its figure, as the abstract writer takes it."""
+    cells = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for number, raw in enumerate(path.read_text().splitlines(), 1):
+            words = raw.split("#")[0].strip().rstrip(";").split()
+            if not words:
+                continue
+            if macro is None and len(words) == 2 and words[0] == "MACRO":
+                macro = words[1]
+                cells[macro] = {}
+            elif macro is not None and pin is None and len(words) == 2 and words[0] == "PIN":
+                pin = {"name": words[1], "direction": None, "model": None, "gate": [], "diff": []}
+            elif pin is not None and words == ["END", pin["name"]]:
+                cells[macro][pin["name"]] = (pin["direction"], max(pin["gate"], default=None),
+                                             max(pin["diff"], default=None))
+                pin = None
+            elif macro is not None and pin is None and words == ["END", macro]:
+                macro = None
+            elif pin is not None and words[0] == "DIRECTION" and len(words) == 2:
+                pin["direction"] = words[1]
+            elif pin is not None and words[0] == "ANTENNAMODEL" and len(words) == 2:
+                pin["model"] = words[1]
+            elif pin is not None and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                if len(words) not in (2, 4):
+                    raise Unreadable(f"{path.name} line {number} unparsed: {raw.strip()}")
+                if words[0] == "ANTENNADIFFAREA":
+                    pin["diff"].append(float(words[1]))
+                elif pin["model"] in (None, "OXIDE1"):
+                    pin["gate"].append(float(words[1]))
+        if macro is not None:
+            raise Unreadable(f"{path.name}: MACRO {macro} left open")
+    return cells
+
+
+def def_point(words, index, last, where):
+    """A routing point ( x y [extension] ) at index, * taking the last point's coordinate."""
+    end = words.index(")", index)
+    values = words[index + 1:end]
+    if words[index] != "(" or len(values) not in (2, 3) or "*" in values and last is None:
+        raise Unreadable(f"{where}: routing point {' '.join(words[index:end + 1])} unparsed")
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    return (x, y, int(values[2]) if len(values) == 3 else None), end + 1
+
+
+def def_via(words, where):
+    """A DEF VIAS entry, from its rectangles or its via rule parameters, as the area on each layer."""
+    while "MASK" in words:
+        index = words.index("MASK")
+        del words[index - (words[index - 1] == "+"):index + 2]
+    options = {}
+    areas = {}
+    index = 2
+    while index < len(words):
+        if words[index] != "+":
+            raise Unreadable(f"{where}: via {words[1]} unparsed at {words[index]}")
+        end = words.index("+", index + 1) if "+" in words[index + 1:] else len(words)
+        keyword, values = words[index + 1], words[index + 2:end]
+        if keyword == "RECT" and len(values) == 9:
+            x1, y1, x2, y2 = (int(value) for value in values[2:4] + values[6:8])
+            areas[values[0]] = areas.get(values[0], 0) + abs(x2 - x1) * abs(y2 - y1)
+        elif keyword == "POLYGON":
+            numbers = [int(value) for value in values[1:] if value not in ("(", ")")]
+            areas[values[0]] = areas.get(values[0], 0) + polygon_area(list(zip(numbers[::2], numbers[1::2])))
+        elif keyword in ("VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN", "OFFSET"):
+            options[keyword] = values
+        else:
+            raise Unreadable(f"{where}: via {words[1]} option {keyword} not counted")
+        index = end
+    if options:
+        width, height = (int(value) for value in options["CUTSIZE"])
+        bottom, cut, top = options["LAYERS"]
+        space_x, space_y = (int(value) for value in options["CUTSPACING"])
+        bottom_x, bottom_y, top_x, top_y = (int(value) for value in options["ENCLOSURE"])
+        rows, columns = (int(value) for value in options.get("ROWCOL", ["1", "1"]))
+        span_x = columns * width + (columns - 1) * space_x
+        span_y = rows * height + (rows - 1) * space_y
+        areas[cut] = rows * columns * width * height
+        areas[bottom] = (span_x + 2 * bottom_x) * (span_y + 2 * bottom_y)
+        areas[top] = (span_x + 2 * top_x) * (span_y + 2 * top_y)
+    return areas
+
+
+def def_routing(words, start, tech, vias, widths, areas, where):
+    """Adds the area of one regular wiring statement to areas: segments with their end extensions (half the width
+    unless the point gives one), vias and patches."""
+    layer = words[start]
+    last = None
+    index = start + 1
+    while index < len(words):
+        word = words[index]
+        if word == "NEW":
+            layer = words[index + 1]
+            last = None
+            index += 2
+        elif word == "MASK":
+            index += 2
+        elif word == "(":
+            point, index = def_point(words, index, last, where)
+            if last is not None:
+                (x1, y1, end1), (x2, y2, end2) = last, point
+                if x1 != x2 and y1 != y2:
+                    raise Unreadable(f"{where}: diagonal segment on {layer}")
+                width = widths(layer)
+                length = abs(x2 - x1) + abs(y2 - y1)
+                length += (width / 2 if end1 is None else end1) + (width / 2 if end2 is None else end2)
+                areas[layer] = areas.get(layer, 0) + length * width
+            last = point
+        elif word == "RECT" and last is not None:
+            x1, y1, x2, y2 = (int(value) for value in words[index + 2:index + 6])
+            if words[index + 1] != "(" or words[index + 6] != ")":
+                raise Unreadable(f"{where}: patch unparsed")
+            areas[layer] = areas.get(layer, 0) + abs(x2 - x1) * abs(y2 - y1)
+            index += 7
+        elif word == "VIRTUAL":
+            last, index = def_point(words, index + 1, last, where)
+        elif word in vias and last is not None:
+            via = vias[word]
+            for name, area in via.items():
+                areas[name] = areas.get(name, 0) + area
+            metals = [name for name in via if tech["layers"].get(name, {}).get("type") == "ROUTING"]
+            if layer not in metals or len(metals) != 2:
+                raise Unreadable(f"{where}: via {word} on {layer} joins {metals}")
+            layer = metals[1 - metals.index(layer)]
+            index += 2 if index + 1 < len(words) and words[index + 1] in ORIENTS else 1
+        else:
+            raise Unreadable(f"{where}: routing unparsed at {' '.join(words[index:index + 4])}")
+
+
+def read_def(path, tech, units):
+    """Masters of the components, the block pins and, for every net that holds a block pin, its connections and
+    its regular wiring's area per layer in database units."""
+    masters = {}
+    pins = {}
+    nets = {}
+    special = set()
+    vias = dict(tech["vias"])
+    rules = dict(tech["rules"])
+    section = None
+    statement = []
+    wanted = False
+    with open(path) as stream:
+        for number, raw in enumerate(stream, 1):
+            line = raw.strip()
+            if section is None:
+                words = line.split()
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and int(words[3]) != units:
+                    raise Unreadable(f"{path.name} has {words[3]} units per um, the abstract {units}")
+                if len(words) >= 2 and words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS",
+                                                    "NETS"):
+                    section = words[0]
+                continue
+            if line == f"END {section}":
+                section = None
+                continue
+            if section == "COMPONENTS":
+                if line.startswith("- "):
+                    words = line.split()
+                    masters[words[1]] = words[2]
+                continue
+            if section == "SPECIALNETS":
+                if line.startswith("- "):
+                    special.add(line.split()[1])
+                continue
+            if line.startswith("- "):
+                statement = []
+                wanted = section != "NETS"
+            statement.append(line)
+            wanted = wanted or "( PIN " in line
+            if not line.endswith(";"):
+                continue
+            if not wanted:
+                continue
+            words = def_words(" ".join(statement))[:-1]
+            where = f"{path.name} {section} {words[1]} (ending line {number})"
+            if section == "VIAS":
+                vias[words[1]] = def_via(words, where)
+            elif section == "NONDEFAULTRULES":
+                if "WIREEXT" in words:
+                    raise Unreadable(f"{where}: the rule sets a wire extension, not counted")
+                rules[words[1]] = {words[index + 1]: int(words[index + 3]) for index, word in enumerate(words)
+                                   if word == "LAYER" and words[index + 2] == "WIDTH"}
+            elif section == "PINS":
+                pins[words[1]] = def_pin(words, where)
+            else:
+                nets[words[1]] = def_net(words, where, tech, vias, rules)
+    if section is not None or not masters or not pins:
+        raise Unreadable(f"{path.name}: {section or 'no'} section left open, {len(masters)} components, "
+                         f"{len(pins)} pins")
+    return masters, pins, nets, special
+
+
+def def_pin(words, where):
+    pin = {"net": None, "direction": None, "use": "SIGNAL", "areas": {}}
+    index = 2
+    while index < len(words):
+        end = words.index("+", index + 1) if "+" in words[index + 1:] else len(words)
+        keyword, values = words[index + 1], words[index + 2:end]
+        if words[index] != "+":
+            raise Unreadable(f"{where} unparsed at {words[index]}")
+        if keyword in ("NET", "DIRECTION", "USE") and len(values) == 1:
+            pin[keyword.lower()] = values[0]
+        elif keyword == "LAYER":
+            points = [value for value in values if value not in ("(", ")")]
+            x1, y1, x2, y2 = (int(value) for value in points[-4:])
+            pin["areas"][values[0]] = pin["areas"].get(values[0], 0) + abs(x2 - x1) * abs(y2 - y1)
+        elif keyword in ("PORT", "SPECIAL", "FIXED", "PLACED", "COVER"):
+            pass
+        else:
+            raise Unreadable(f"{where}: pin option {keyword} not counted")
+        index = end
+    return pin
+
+
+def def_net(words, where, tech, vias, rules):
+    net = {"connections": [], "areas": {}}
+    index = 2
+    while index < len(words) and words[index] == "(":
+        end = words.index(")", index)
+        item = words[index + 1:end]
+        if len(item) != 2 and item[2:] != ["+", "SYNTHESIZED"]:
+            raise Unreadable(f"{where}: connection {' '.join(item)} unparsed")
+        net["connections"].append((item[0], item[1]))
+        index = end + 1
+    options = []
+    rule = None
+    while index < len(words):
+        end = words.index("+", index + 1) if "+" in words[index + 1:] else len(words)
+        if words[index] != "+":
+            raise Unreadable(f"{where} unparsed at {words[index]}")
+        keyword = words[index + 1]
+        if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            options.append(index + 2)
+        elif keyword == "NONDEFAULTRULE":
+            rule = words[index + 2]
+        elif keyword not in ("USE", "SOURCE", "WEIGHT"):
+            raise Unreadable(f"{where}: net option {keyword} not counted")
+        index = end
+    if rule is not None and rule not in rules:
+        raise Unreadable(f"{where}: rule {rule} is in neither the DEF nor the technology LEF")
+
+    def widths(layer):
+        if tech["layers"].get(layer, {}).get("type") != "ROUTING":
+            raise Unreadable(f"{where}: wire on {layer}, not a routing layer")
+        return rules.get(rule, {}).get(layer) or tech["layers"][layer]["width"]
+
+    for start in options:
+        end = words.index("+", start) if "+" in words[start:] else len(words)
+        def_routing(words[:end], start, tech, vias, widths, net["areas"], where)
+    return net
+
+
+def recount_antenna(def_path, tech, units):
+    """The figures each signal pin should carry, recounted from the final DEF and the kit's cell LEFs, apart from
+    the abstract writer. Wire areas are gross sums as the writer defines them, the pin's own shape included. A
+    block pin's net that reaches a macro pin has no kit cell figure, and the recount fails on it."""
+    cells = read_cell_antenna([Path(os.environ["PDK_ROOT"]) / KIT_CELL_LEF])
+    masters, pins, nets, special = read_def(def_path, tech, units)
+    expected = {}
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["net"] in special:
+            raise Unreadable(f"{def_path.name}: the net of pin {name} has special wiring, not counted")
+        net = nets.get(pin["net"], {"connections": [], "areas": {}})
+        areas = dict(net["areas"])
+        for layer, area in pin["areas"].items():
+            areas[layer] = areas.get(layer, 0) + area
+        figures = {"direction": pin["direction"], "metal": {}, "cut": {}, "gate": None, "diff": None,
+                   "protected": False, "reaches": False}
+        for layer, area in areas.items():
+            kind = {"ROUTING": "metal", "CUT": "cut"}.get(tech["layers"].get(layer, {}).get("type"))
+            if kind is None:
+                raise Unreadable(f"{def_path.name}: net {pin['net']} has wire on {layer}")
+            figures[kind][layer] = area / units ** 2
+        gates = []
+        drivers = []
+        for instance, terminal in net["connections"]:
+            if instance == "PIN":
+                continue
+            master = masters.get(instance)
+            if master not in cells or terminal not in cells[master]:
+                raise Unreadable(f"{instance} ({master}) pin {terminal} on net {pin['net']} is not in the kit "
+                                 f"cell LEF")
+            direction, gate, diff = cells[master][terminal]
+            if master == DIODE:
+                figures["protected"] = True
+            elif direction == "INPUT":
+                if gate is None:
+                    raise Unreadable(f"the kit cell LEF gives {master}/{terminal} no gate area")
+                gates.append(gate)
+            elif direction == "OUTPUT":
+                drivers.append(diff)
+        if pin["direction"] == "INPUT":
+            figures["reaches"] = bool(gates)
+            figures["gate"] = sum(gates) if gates else None
+            figures["diff"] = PROTECTED_DIFF_AREA if figures["protected"] else None
+        elif pin["direction"] == "OUTPUT" and len(drivers) == 1:
+            figures["diff"] = drivers[0]
+        expected[name] = figures
+    return expected
+
+
+def antenna_session(lef_path, work):
+    """The abstract as a fresh OpenROAD session reads it: {pin: (model, gate areas, diffusion areas)}."""
+    command = ["openroad", "-python", "-no_init", "-exit", "-threads", "1", "scripts/check_views_antenna.py",
+               os.environ["TECH_LEF"], str(lef_path)]
+    log = work / "antenna_readback.log"
+    try:
+        run = subprocess.run(command, capture_output=True, text=True, timeout=ANTENNA_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        raise Unreadable(f"the antenna read-back session ran over {ANTENNA_TIMEOUT} s")
+    log.write_text(run.stdout + run.stderr)
+    lines = (run.stdout + run.stderr).splitlines()
+    if run.returncode != 0 or any(line.startswith(("[ERROR", "Error", "CHECK error")) for line in lines):
+        errors = [line for line in lines if "ERROR" in line or line.startswith(("Error", "CHECK error"))]
+        raise Unreadable(f"the antenna read-back session failed (exit {run.returncode}): "
+                         f"{errors[-1] if errors else lines[-1] if lines else 'no output'}, see {log}")
+    read = {}
+    count = None
+    warnings = [line for line in lines if line.startswith("[WARNING")]
+    for line in lines:
+        if not line.startswith("CHECK "):
+            continue
+        if match := re.fullmatch(r"CHECK pin (\S+) (\w+) model (\w+) gate (\S+) diff (\S+)", line):
+            name, _, model, gate, diff = match.groups()
+            gates, diffs = ([float(value) for value in field.split(",")] if field != "none" else []
+                            for field in (gate, diff))
+            read[name] = (None if model == "none" else model, gates, diffs)
+        elif match := re.fullmatch(r"CHECK pins (\d+)", line):
+            count = int(match[1])
+        else:
+            raise Unreadable(f"the antenna read-back printed an unparsed line: {line}, see {log}")
+    if count is None or count != len(read):
+        raise Unreadable(f"the antenna read-back gave {len(read)} pins for a count of {count}, see {log}")
+    return read, warnings
+
+
+def near(value, reference):
+    return abs(value - reference) <= max(ANTENNA_ABSOLUTE, ANTENNA_RELATIVE * abs(reference))
+
+
+def check_antenna(lef, lef_path, def_path, work):
+    start = time.time()
+    expected = recount_antenna(def_path, read_tech(Path(os.environ["TECH_LEF"]), lef["units"]), lef["units"])
+    recount_time = time.time() - start
+    signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    unmatched = sorted(set(signals) ^ set(expected))
+    if unmatched:
+        raise Unreadable(f"{len(unmatched)} signal pins are in only one of the LEF and {def_path.name}, "
+                         f"first {unmatched[0]}")
+
+    # Figures present
+    inputs = [name for name, figures in expected.items() if figures["direction"] == "INPUT" and figures["reaches"]]
+    protected = [name for name in inputs if expected[name]["protected"]]
+    outputs = [name for name, figures in expected.items() if figures["direction"] == "OUTPUT"]
+    wrong = []
+    for name, pin in sorted(signals.items()):
+        antenna = pin["antenna"]
+        lacking = []
+        if name in inputs and antenna["gate"] is None:
+            lacking.append("ANTENNAGATEAREA")
+        if (name in protected or name in outputs) and antenna["diff"] is None:
+            lacking.append("ANTENNADIFFAREA")
+        if antenna["model"] != "OXIDE1":
+            lacking.append("ANTENNAMODEL OXIDE1")
+        if lacking:
+            wrong.append(f"{name} without {', '.join(lacking)}")
+        wrong += [f"{name} {issue}" for issue in antenna["format"]]
+    supplies = [name for name, pin in lef["pins"].items() if name not in signals and pin["antenna"]["ranks"]]
+    wrong += [f"supply {name} with ANTENNA lines" for name in supplies]
+    check("abstract antenna figures", not wrong,
+          f"{len(signals)} signal pins: {len(inputs)} inputs reach a gate and need a gate area, {len(protected)} of "
+          f"them protected and {len(outputs)} outputs need a diffusion area, all need ANTENNAMODEL OXIDE1; "
+          f"{len(wrong)} wrong{first(wrong)}")
+
+    # Inputs without a diode
+    unprotected = sorted(set(inputs) - set(protected))
+    unused = sorted(name for name, figures in expected.items()
+                    if figures["direction"] == "INPUT" and not figures["reaches"])
+    check("abstract inputs protected", not unprotected,
+          f"{len(protected)} of {len(inputs)} inputs that reach a gate carry an {DIODE} ({len(unused)} more drive "
+          f"nothing), {len(unprotected)} unprotected inputs{first(unprotected)}")
+
+    # Figures against the recount
+    compared = 0
+    worst = (0.0, "")
+    wrong = []
+    for name in sorted(signals):
+        antenna = signals[name]["antenna"]
+        figures = expected[name]
+        pairs = [(f"ANTENNAPARTIALMETALAREA {layer}", antenna["metal"].get(layer), figures["metal"].get(layer))
+                 for layer in sorted(set(antenna["metal"]) | set(figures["metal"]))]
+        pairs += [(f"ANTENNAPARTIALCUTAREA {layer}", antenna["cut"].get(layer), figures["cut"].get(layer))
+                  for layer in sorted(set(antenna["cut"]) | set(figures["cut"]))]
+        pairs += [("ANTENNADIFFAREA", antenna["diff"], figures["diff"]),
+                  ("ANTENNAGATEAREA", antenna["gate"], figures["gate"])]
+        for label, given, counted in pairs:
+            if given is None and counted is None:
+                continue
+            compared += 1
+            if given is None or counted is None:
+                given, counted = ("none" if value is None else f"{value:.4f}" for value in (given, counted))
+                wrong.append(f"{name} {label} {given} in the LEF, {counted} recounted")
+                continue
+            if abs(given - counted) > worst[0]:
+                worst = (abs(given - counted), f"{name} {label}")
+            if not near(given, counted):
+                wrong.append(f"{name} {label} {given:.4f} in the LEF, {counted:.4f} recounted")
+    check("abstract antenna figures against the layout", not wrong,
+          f"{compared} figures of {len(signals)} pins recounted from {def_path.name} and the kit cell LEF, worst "
+          f"difference {worst[0]:.5f} um2{f' ({worst[1]})' if worst[1] else ''}, tolerance {ANTENNA_RELATIVE:.1%} "
+          f"or {ANTENNA_ABSOLUTE} um2, {len(wrong)} beyond{first(wrong)}")
+
+    # Figures as a chip router reads them
+    session_start = time.time()
+    read, warnings = antenna_session(lef_path, work)
+    wrong = []
+    for name, pin in sorted(lef["pins"].items()):
+        antenna = pin["antenna"]
+        if name not in read:
+            wrong.append(f"{name} not read")
+            continue
+        model, gates, diffs = read[name]
+        text = (antenna["model"], [antenna["gate"]] if antenna["gate"] is not None else [],
+                [antenna["diff"]] if antenna["diff"] is not None else [])
+        if model != text[0] or len(gates) != len(text[1]) or len(diffs) != len(text[2]) or any(
+                abs(value - given) > 1e-9 for value, given in zip(gates + diffs, text[1] + text[2])):
+            wrong.append(f"{name} read as model {model}, gate {gates}, diffusion {diffs}; the LEF gives "
+                         f"{text[0]}, {text[1]}, {text[2]}")
+    extra = sorted(set(read) - set(lef["pins"]))
+    wrong += [f"{name} read but not in the LEF text" for name in extra]
+    gated = sum(1 for _, gates, _ in read.values() if gates)
+    diffused = sum(1 for _, _, diffs in read.values() if diffs)
+    check("abstract antenna figures read by OpenROAD", not wrong and not warnings,
+          f"{len(read)} pins read back from the LEF in a fresh session, {gated} with a gate area and {diffused} with "
+          f"a diffusion area, {len(warnings)} warnings{first(warnings)}, {len(wrong)} differ from the LEF "
+          f"text{first(wrong)}")
+    print(f"note antenna: recount {recount_time:.1f} s, read-back session {time.time() - session_start:.1f} s; "
+          f"partial areas are not read back, since odb gives no getter for them")
+
+
 # OPENROAD SESSIONS
 def session(mode, corner, views, work, libraries):
     environment = dict(os.environ, VIEWS_DIR=str(views), CHECK_WORK=str(work), CHECK_MODE=mode,
@@ -720,7 +1327,7 @@ def check_sessions(views, work, order):
                        read_slacks(work / f"slack_liberty_{corner}.txt"), periods[0])
 
 
-def check_views(files, views, work):
+def check_views(files, views, work, def_path):
     lef = read_lef(files[".lef"])
     liberty = {corner: read_liberty(files[f"_{corner}.lib"]) for corner in ("slow", "fast")}
     netlist = read_netlist(files[".v"])
@@ -734,6 +1341,14 @@ def check_views(files, views, work):
     check_abstract(lef, layout, outline, read_spacing(Path(os.environ["TECH_LEF"]), lef["units"]))
     check_sides(lef, outline)
     check_names(lef, liberty, netlist)
+
+    # A layout that cannot be recounted fails the antenna items alone, and the other checks still run.
+    try:
+        if def_path is None or not def_path.is_file():
+            raise Unreadable(f"no final DEF to recount from ({def_path or 'no --def given'})")
+        check_antenna(lef, files[".lef"], def_path, work)
+    except (Unreadable, OSError, RuntimeError, ValueError, KeyError, IndexError) as error:
+        check("abstract antenna figures readable", False, str(error))
     check_cells(layout, netlist[3])
     check_sessions(views, work, netlist[2])
 
@@ -743,6 +1358,7 @@ def main():
     parser.add_argument("views", nargs="?", default="build/views")
     parser.add_argument("--work", default="build/checks/views")
     parser.add_argument("--lef-sha256", help="checksum file of the LEF that this release must keep")
+    parser.add_argument("--def", dest="def_path", help="the final DEF, which the antenna figures are recounted from")
     args = parser.parse_args()
     start = time.time()
     views = Path(args.views)
@@ -758,18 +1374,22 @@ def main():
     check("flow settings", not unset, f"missing {unset} (run through make check-views)" if unset else "all set")
     if not missing and not unset:
         try:
-            check_views(files, views, work)
+            check_views(files, views, work, Path(args.def_path) if args.def_path else None)
         except (Unreadable, OSError, RuntimeError, ValueError, KeyError, IndexError) as error:
             check("views readable", False, str(error))
 
-    # Drop-in: the chip keeps the abstract of the release that it was laid out with.
+    # Drop-in: the chip keeps the abstract of the release that it was laid out with. The antenna figures are the
+    # only lines a later release may add, so they come out before the comparison and nothing else does.
     if args.lef_sha256:
         kept = Path(args.lef_sha256)
         expected = kept.read_text().split()[0] if kept.is_file() else ""
-        actual = hashlib.sha256(files[".lef"].read_bytes()).hexdigest() if files[".lef"].is_file() else ""
+        lines = files[".lef"].read_bytes().splitlines(keepends=True) if files[".lef"].is_file() else []
+        base = [line for line in lines if not (line.split() and line.split()[0].startswith(b"ANTENNA"))]
+        actual = hashlib.sha256(b"".join(base)).hexdigest() if lines else ""
         check("LEF kept", bool(expected) and actual == expected,
-              f"equals {kept.name}" if actual == expected and expected else
-              f"LEF {actual[:16] or 'missing'} differs from {kept.name} ({expected[:16] or 'unreadable'})")
+              f"without its {len(lines) - len(base)} ANTENNA lines equals {kept.name}" if actual == expected and
+              expected else f"LEF without its {len(lines) - len(base)} ANTENNA lines {actual[:16] or 'missing'} "
+              f"differs from {kept.name} ({expected[:16] or 'unreadable'})")
 
     failed = results.count(False)
     print(f"check-views: {len(results)} items, {failed} failed, {time.time() - start:.0f} s")

@@ -174,6 +174,23 @@ says = "differs from release-1.1-lef.sha256"
 release = true
 needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib"]
 
+# antenna figures of the abstract
+[[fault]]
+name = "views_antenna_removed"
+build = "python3 tests/faults/views_antenna_removed.py"
+command = "make check-views"
+says = "first jd_in_data[0] without ANTENNAGATEAREA"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib", "build/flow/6_final.def"]
+
+[[fault]]
+name = "views_antenna_changed"
+build = "python3 tests/faults/views_antenna_changed.py"
+command = "make check-views"
+says = "beyond, first jd_in_data[0] ANTENNAGATEAREA"
+release = true
+needs = ["build/views/olingo_cse.gds", "build/views/olingo_cse.lef", "build/views/olingo_cse.v", "build/views/olingo_cse.sdc", "build/views/olingo_cse_slow.spef", "build/views/olingo_cse_fast.spef", "build/views/olingo_cse_slow.lib", "build/views/olingo_cse_fast.lib", "build/flow/6_final.def"]
+
 # timing model against the layout
 [[fault]]
 name = "views_arc_scale"
