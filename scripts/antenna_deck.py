@@ -15,6 +15,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
@@ -82,6 +83,7 @@ if args.strict:
     deck.write_text(text)
 
 # DECK RUN
+start = time.time()
 command = [klayout, "-b", "-r", str(deck), "-rd", f"input={gds.resolve()}", "-rd", f"topcell={args.top}",
            "-rd", f"report={report.resolve()}", "-rd", f"threads={args.threads}"]
 print(" ".join(command))
@@ -127,5 +129,5 @@ for rule, shape, worst in items[:40]:
     ratio = f", cumulative ratio {worst:.1f}" if worst is not None else ""
     print(f"  {rule}: {shape}{ratio}")
 if items:
-    fail(f"{len(items)} items of {deck_name} (report {report})")
-print(f"{label} PASS: no item in {len(RULES)} rules")
+    fail(f"{len(items)} items of {deck_name} in {time.time() - start:.0f} s (report {report})")
+print(f"{label} PASS: no item in {len(RULES)} rules, {time.time() - start:.0f} s")
