@@ -333,6 +333,7 @@ proc antenna_pins {report} {
 }
 
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set tag [file rootname [file tail $::env(ECO_OUTPUT)]]
 set antenna_rounds 0
 set diodes 0
 while {[check_antennas -report_file $reports/antenna_eco_$mode.rpt] > 0 && $antenna_rounds < 3} {
@@ -346,10 +347,20 @@ while {[check_antennas -report_file $reports/antenna_eco_$mode.rpt] > 0 && $ante
     if {$inst eq "NULL" || $net eq "NULL"} {
       error "antenna report names $pin_name on $net_name, which the database lacks"
     }
-    set diode [odb::dbInst_create $block $diode_master ANTENNA_ECO_${mode}_$diodes]
+    set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$gate eq "NULL"} {
+      error "antenna report names $pin_name, which the database lacks"
+    }
+
+    # Each round's diodes carry its output's name, since the final rounds run in mode func after the func pass.
+    # A diode starts on its gate pin, not at the cell's origin, which for an SRAM lies up to 400 um away.
+    set diode [odb::dbInst_create $block $diode_master ANTENNA_ECO_${tag}_$diodes]
+    if {$diode eq "NULL"} {
+      error "diode ANTENNA_ECO_${tag}_$diodes cannot be created"
+    }
     [$diode findITerm A] connect $net
-    lassign [$inst getLocation] x y
-    $diode setLocation $x $y
+    set pin [$gate getBBox]
+    $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
     $diode setPlacementStatus PLACED
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
