@@ -3,9 +3,10 @@ Olingo-CSE design review
 
 The plan was reviewed against the requirements before design work started, by working concrete cases through it:
 ordinary operation, limits and mode changes, the timing budgets, and the kit's views. A second review later added
-R17 to R19, the plan of release 1.1 added R20 to R23, the plan of release 1.2 added R24 to R27, and the plan of release 2.0 added R28 to R31. Each row gives
-the failing case, its severity, the fix that the plan took, and the test or run that covers it. Bench runs are
-named by their ``+test`` value. Layout runs are written "run R19" and the like, so that they are not taken for rows.
+DR17 to DR19, the plan of release 1.1 added DR20 to DR23, the plan of release 1.2 added DR24 to DR27, the plan of
+release 2.0 added DR28 to DR31, and the plan of release 3.0 added DR32 to DR34. Each row gives the failing case, its
+severity, the fix that the plan took, and the test or run that covers it. Bench runs are named by their ``+test``
+value. Rows carry the prefix DR and layout runs the prefix R, and a run is written "run R19" and the like.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
      - severity
      - fix
      - covered by
-   * - R1
+   * - DR1
      - Gating the pipeline outside the sweep froze pairs 59 to 63 in the six stages, and a waiting chip shifted the
        window before pair 63 reached stage 1, so codes 30 and 31 were never scored at their own position.
      - serious
@@ -24,19 +25,19 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        after the last pair's stage 1 capture.
      - Bench ``sweep_end`` (waiting chips, ``rx_valid`` jitter, best pair among the last five), model compare; the
        project's own simulation at three lanes.
-   * - R2
+   * - DR2
      - ``rst_n`` alone cleared ``jd_out_valid`` and dropped the neighbour's beats.
      - serious
      - The pass-through flops have no reset.
      - Bench ``passthrough``: every beat out exactly two cycles after it went in, with each reset pulsed alone.
-   * - R3
+   * - DR3
      - After a new detection the midamble unit used the previous group's midambles, or a mix written during a run,
        or an SRAM never written.
      - serious
      - LOADED bit set by firmware and cleared by each detection, start on a completed capture, SLVERR for MID_CODE
        writes while the unit runs.
      - Bench ``midamble``: detection without load, a write during the run, the first capture against the model.
-   * - R4
+   * - DR4
      - ``aclk`` from the outside divider trails ``clk`` by a few hundred ps, so the crossings were signed off for a
        skew the chip cannot give.
      - serious
@@ -45,7 +46,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        ``aclk`` to ``clk``, 1.0 ns more hold from ``clk`` to ``aclk``). These paths are internal, so the timing views
        carry no trace of it.
      - Sign-off timing in ``func`` at both corners; Olingo-CSE integration notes.
-   * - R5
+   * - DR5
      - An AXI reset alone cleared slave flops that the bank sampled mid-handshake, a core reset after an accepted
        address left no response, and a ready gated by core logic had 38 ps to its port.
      - serious
@@ -53,88 +54,88 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        handshake, accepted transfers complete (SLVERR when cut), AXI ports touch only ``aclk`` flops.
      - Bench ``resets``: each reset alone in every cycle of a write and a read, at minimum length, both together
        from a random start, the first access after each reset.
-   * - R6
+   * - DR6
      - ``bist_en`` raised mid-search switched the macro clock, lost score writes and left test patterns in the peak.
      - serious
      - ``bist_en`` registered, one clock net for ``A_CLK`` and ``A_BIST_CLK``, BIST entry forces the engine idle and
        sets a status bit, firmware restarts after exit.
      - Bench ``bist``: entry and exit mid-search, then a clean search.
-   * - R7
+   * - DR7
      - A readback register in the east strip sampled ``A_DOUT`` up to 2.4 mm away with 0.6 ns to spare, and the
        capture SRAMs' dout registers sat behind the idle midamble gate.
      - serious
      - Near-pin dout registers capture every read and are never gated in BIST, the readback muxes their outputs
        into one register, read latency three cycles.
      - Sign-off timing of the BIST paths; bench ``bist`` writes and reads all six SRAMs at that latency.
-   * - R8
+   * - DR8
      - In shift mode the chip's divider gives ``aclk`` 40 ns against ``clk``'s 20 ns, and the ``aclk`` flops shared
        a chain that then lost bits.
      - serious
      - In test mode the ``aclk`` domain runs from ``clk`` through ``cse_clock_mux``.
      - Scan shift simulation through every chain of the final netlist; sign-off in ``shift``.
-   * - R9
+   * - DR9
      - TS0 taken at ``p - 896`` was 63 chips off, and 1,023 of the 6,400 positions wrap chip 0.
      - minor
      - TS0 starts at ``p - 959``; SRAM choice and pairing follow the window's start.
      - Bench ``wrap``: ``p`` = 0, 958, 959, 6335, 6336, 6399.
-   * - R10
+   * - DR10
      - Dropping single samples on overrun slipped the sample phase for the rest of the search.
      - minor
      - Whole chips are dropped, and the result is marked invalid.
      - Bench ``overrun``: phase kept, result flagged.
-   * - R11
+   * - DR11
      - Scores saturate from the 86th subframe, and "earliest" on ties depended on the start point.
      - minor
      - The lowest chip index wins; the count is limited to 85.
      - Bench ``limits`` and the model's own tests: tie cases and the count limit.
-   * - R12
+   * - DR12
      - An outline sized before the scan swap ended near 56% instead of 53%, and 840 SRAM input pins take hold
        cells.
      - minor
      - The core is sized from the scan-swapped netlist at the floorplan.
      - The floorplan script and the floorplan check in CI.
-   * - R13
+   * - DR13
      - A 150 um score channel with 40 um halos left 70 um of rows for about 460 nets.
      - minor
      - 200 um channel, 20 um halos on the pin sides, the 4:1 readback mux in the channel.
      - Congestion map of the first placed run (run records).
-   * - R14
+   * - DR14
      - Mirroring C0 and C1 "so their pins face south" turned every pin against the core's north edge.
      - serious
      - Orientations stated: C0, C1, S2, S3 in R0, S0 and S1 in MX.
      - The floorplan places by query with these orientations; the floorplan check holds them.
-   * - R15
+   * - DR15
      - 40 um halos with dout registers within 50 um of their pins left two rows for 64 flops.
      - minor
      - 20 um halos on pin edges, 40 um elsewhere; dout registers in the rows nearest the pins.
      - Placed run: SRAM read-path slack and congestion at the pin edges (run records).
-   * - R16
+   * - DR16
      - Three lanes as a size fallback add a 4:1 mux on 256 bits per lane, about 54k um2 against 35k saved.
      - minor
      - Four lanes are the design point; three stay supported and simulated; five are not supported.
      - The project's own simulation at three lanes; first-synthesis counts in the run records.
-   * - R17
+   * - DR17
      - With a second path three chips after the detected one and nearly as strong, the largest midamble tap can be
        the second path's, so a quadrant taken against it carries the phase between the paths and S1 never matches.
      - serious
      - The main tap is the chosen midamble's tap at shift 0 and the detected phase, the delay and phase of the
        DwPTS sum; the largest tap only chooses the midamble.
      - Bench run ``midamble`` (case ``multipath``); the model.
-   * - R18
+   * - DR18
      - A core reset cleared an AXI ready output asynchronously a few ns before an ``aclk`` edge; the master, with up
        to 8.1 ns of output delay, still sampled it high and waited for a response that never came.
      - serious
      - Every reset copy is asserted on a clock edge; the core's internal reset follows the ``aclk``-side hold, so
        ready falls on an ``aclk`` edge before the core is reset.
      - Bench ``resets`` (no ready change between ``aclk`` edges, every accepted transfer answered).
-   * - R19
+   * - DR19
      - An AXI reset during a write cleared the crossing's address and data while the bank sampled them, so a wrong
        value or register could be written in the running core.
      - serious
      - The crossing's address, data and strobe flops have no reset, and the request is cleared only by a reset
        asserted on an ``aclk`` edge.
      - Bench ``resets`` (AXI reset alone in every cycle of a write leaves the registers whole or unchanged).
-   * - R20
+   * - DR20
      - A skew bar of 0.40 ns midway does not fix the func setup path that misses with the kit's library on the
        release 1.0 layout (run R12). Its launch and capture registers share only the clock root buffer's output,
        0.76 ns of the 2.80 ns launch latency (shared-clock record of run R12), so most of the loss is the 5% derate
@@ -144,27 +145,27 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        and the code slice from its own branch, and skew and shared clock depth are recorded.
      - Sign-off with the kit's library in run R19 (func setup at slow +0.037 ns); the clock-tree and shared-clock
        records of run R19 (shared depth 1.91 ns of the 2.71 ns launch latency).
-   * - R21
+   * - DR21
      - Moving the clock pins into the 60 um gap between C0 and C1 leaves no legal row within 211 um of the pin, and
        the ``aclk`` domain and the crossing registers lie 0.85 to 1.2 mm east of it.
      - minor
      - The pins stay. A root buffer sits in the row nearest each clock pin, across the 11.3 um core margin.
      - The clock tree stage of run R19 (``clk`` buffer 10.6 um and ``aclk`` buffer 14.4 um from its pin); the
        crossing-hold records of run R19.
-   * - R22
+   * - DR22
      - A project script that times the layout with the kit's library and fails on slack would copy a sign-off check,
        and would miss the electrical check on the 10% pin capacitance ranges.
      - serious
      - Sign-off itself runs with the kit's library, as a variant configuration with a ``[[corner]]`` lib for each
        corner, which ``make signoff`` runs beside the base configuration.
      - ``make signoff`` in run R19 (SIGNOFF PASS with the kit's library, 30 checks).
-   * - R23
+   * - DR23
      - Adding mode ``capture`` runs the crossings check there, where the test-mode reset bypass sends raw ``rst_n``
        and ``aresetn`` to the flops.
      - serious
      - The reset bypass entry covers shift and capture.
      - Sign-off's crossings check in ``capture``, run R19 (no unlisted crossing).
-   * - R24
+   * - DR24
      - The hold register's clock pin joins the strobe flop's clock net, and its reset term joins the core reset. The
        flow's timing ECO tears out every wire of a net that it touches and routes the net again on Metal2 to
        Metal5. Release 1.1's Metal2 and Metal3 are well used, so long clock and reset branches run partly on
@@ -180,7 +181,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        and the outline kept and the wires and vias of Metal4, Metal5, TopMetal1 and TopMetal2 held, so that changes
        are allowed only on Metal1 to Metal3 with Via1 and Via2, and the goals ``cells_added``, ``cells_removed``,
        ``cells_moved`` and ``cells_resized`` at 0, in run R22.
-   * - R25
+   * - DR25
      - Sign-off's frozen check compares the ECO with whatever release 1.1 ``make`` has rebuilt. A new tool version
        changes a stage key, ``make`` lays release 1.1 out again, perhaps differently, and the ECO passes against
        that layout while its base layers no longer match the masks of release 1.1.
@@ -189,7 +190,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        ECO stage stops before any change when the rebuilt DEF gives another.
      - The ECO stage's start check against the committed checksum, seen to fail on a changed DEF by the fault
        ``eco_start_changed_def``, in run R22.
-   * - R26
+   * - DR26
      - The strobe flop's leaf clock net can already hold eight sinks, and the spare flops sit on fixed sites away
        from it. The hold register's clock pin as a ninth sink breaks the fanout limit of 8, and a long Metal2 or
        Metal3 branch can break the 0.15 ns slew limit on clock pins, while no buffer may be added or resized. The
@@ -202,7 +203,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
      - The ECO's query of spares and taps before routing, with its fanout, clock slew and fast hold check.
        Sign-off's electrical and hold checks on the ECO in ``func``, ``shift`` and ``capture`` with both
        libraries, in run R22.
-   * - R27
+   * - DR27
      - The hold register is in no chain, so no pattern sets it, and in test mode it loads the detection term at
        every shift edge. Every capture at the strobe flop then reads the detection OR an unknown, so ATPG loses
        the strobe's input logic and one scan-out bit must be masked in every pattern.
@@ -212,7 +213,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        captures the detection alone, as in release 1.1.
      - The patched testbench's test-mode strobe case (bench ``midamble``, a one-cycle strobe in test mode) and
        sign-off's equivalence in functional mode, in run R22.
-   * - R28
+   * - DR28
      - The interface of release 1.2 tells firmware to read the strobe width from ID byte 0 (0 in releases 1.0 and
        1.1, 1 in 1.2). Release 2.0 reads 0x4F4C0200, so byte 0 is 0 while the strobe is two cycles wide, and
        firmware written to that rule takes the one-cycle path on every 2.0 part. CAPABILITY cannot carry a flag,
@@ -221,8 +222,9 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
      - The rule covers the whole revision field: two cycles when ID[15:0] is 0x0101 or more, one cycle at 0x0100.
        The interface and the integration notes state it in place of release 1.2's sentence.
      - The bench's ID check at 0x4F4C0200 (bench ``registers``) with the two-cycle strobe checks in every run,
-       in runs R31 and R32; the interface (section Operation) and the integration notes (section Release 2.0).
-   * - R29
+       in runs R31 and R32; the interface (section Operation) and the integration notes (sections Release 3.0
+       and Release 2.0).
+   * - DR29
      - Folding in release 1.2's patch keeps the hold register's reset ``rst_n & ~test_mode``. The scan swap makes
        it a scan flop and stitches it, and in shift ``test_mode`` is 1, so its reset is held, it reads 0, and
        every bit behind it in that chain shifts out as 0. The scan shift check fails, and dropping the clear
@@ -232,7 +234,7 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        input: ``strobe_q <= detected | (hold_q & ~test_mode)``.
      - The own scan shift simulation through all eight chains on the final netlist, the bench's test-mode strobe
        case and sign-off's equivalence, in runs R31 and R32.
-   * - R30
+   * - DR30
      - Gating the SRAM read registers adds enables whose stuck-on mutants can be neither caught (the SRAM model
        holds its output between reads) nor proved equivalent (the proof cuts out the macro, so its output is
        free). With the bench locked, each is a survivor for good against bars with room for two (all modules)
@@ -244,19 +246,51 @@ named by their ``+test`` value. Layout runs are written "run R19" and the like, 
        in an extra bench.
      - Mutants on the gated RTL (28 of 30, 17 of 20 in control, from the design's bench alone) and the run
        record of the power work, section Mutants; runs R31 and R32.
-   * - R31
+   * - DR31
      - The lock holds one set. Once it holds release 2.0's bench and power goal, a rebuild of release 1.2 from
        its commit fails the lock check, and its 39 mW fails the 33.0 mW goal, so no earlier release can be signed
        off again for a later metal fix.
      - serious
      - Each release's locked set is kept outside this repository with the release and restored for any later
-       job on that release. The README names the commit that rebuilds each release.
-     - Not covered by a run of this repository. The README's release list (7bc9d06, 45339ef, 4e9549f).
+       job on that release. The release notes name the commit that rebuilds each release.
+     - Not covered by a run of this repository. The release notes (Olingo-CSE release notes, section
+       Rebuilding a release) list 7bc9d06, 45339ef and 4e9549f.
+   * - DR32
+     - The stricter deck's three nets into the score SRAMs (run R31) were first put down to a gate area missing
+       from the SRAM's LEF. That LEF gives every input 0.20085 um2 of gate area on Metal2 and states the metal
+       inside the SRAM as ``ANTENNAMAXAREACAR``, up to 70.2 on ``A_ADDR[5]``. The router's checker reads only
+       gate and diffusion areas, so on ``A_ADDR[0]`` it counts 229.2 - 45.2 = 184 against 200 and adds no
+       diode. A copy of the LEF with the same gate area would change nothing.
+     - serious
+     - The flow and sign-off read a copy of the SRAM's LEF, written into the build folder at run time, in which
+       each input's gate area is scaled by (200 - its ``ANTENNAMAXAREACAR``) / 200, to 0.130 um2 on
+       ``A_ADDR[5]`` and 0.191 um2 on ``A_DIN``. The router's repair then leaves room for the macro's own metal.
+       Its diodes are placed outside the halo at the SRAM's pin edge, and their count and the SRAM read slack
+       are recorded.
+     - The stricter deck (``make own-antenna-strict``) on the final GDS, and sign-off's antenna and timing
+       checks, in run R36.
+   * - DR33
+     - A "generated by" comment line in the LEF, naming the script that adds the antenna figures, is not in
+       release 1.1's LEF. The LEF with its antenna lines removed would then miss release 1.1's checksum on every
+       build.
+     - minor
+     - The check removes the ``ANTENNA`` lines and nothing else, so the LEF carries no such line. The
+       integration notes name the script instead.
+     - ``make check-views`` in run R36.
+   * - DR34
+     - With the diode's full 2.0154 um2 as the pin's diffusion area, the technology LEF's rule gives a chip router
+       a limit of 3,200 + (2.0154 - 0.16) x 20,000 = 40,308, while the kit's deck flags any net with a diode
+       above 20,000. A chip net with 2,184 to 4,402 um2 of metal on a pin whose gate is a hold delay cell's input
+       (0.1092 um2) then passes the chip's router and fails the deck at the top.
+     - minor
+     - Each protected input states 1.0 um2, at which the router's limit is exactly 20,000. The recount in
+       ``make check-views`` applies the same rule.
+     - ``make check-views`` in run R36.
 
 Release 1.1
 -----------
 
-Release 1.1 answers five findings on the release 1.0 layout (run R12). R20 to R23 above are the plan's cases
+Release 1.1 answers five findings on the release 1.0 layout (run R12). DR20 to DR23 above are the plan's cases
 for them.
 
 .. list-table::
@@ -273,20 +307,20 @@ for them.
        select register that synthesis had merged for the four lanes (run record R11).
      - A second sign-off configuration times the layout with the kit's revision at slow, typical and fast, and
        ``make signoff`` runs both. The flow repairs with the kit's revision from synthesis to the views. Each lane
-       registers its own phase select and code slice (R20, R22).
+       registers its own phase select and code slice (DR20, DR22).
      - Both sign-off verdicts of run R19 (SIGNOFF PASS with each library); timing records of every mode on both libraries.
    * - clock roots at the pins
      - The ``clk`` pin carried 342 fF of wire and loads (run R12), so the chip's driver moved ``clk`` against
        ``aclk``. With ideal drivers the fast ``clk`` to ``aclk`` hold kept 0.007 ns, and -0.034 ns with the kit's
        library (run R11), and the integration notes narrowed the window to 0.95 ns.
      - One ``sg13g2_buf_16`` beside each clock pin, the long wire repeated behind it, pins unchanged. The
-       integration notes state the specification's window of 1.0 ns (R21).
+       integration notes state the specification's window of 1.0 ns (DR21).
      - Crossing-hold records of run R19 with ideal drivers at both ends of the window, both libraries (``clk`` to
        ``aclk`` at fast +0.056 ns with the kit's, +0.091 ns with the platform's).
    * - capture mode
      - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) had no timing mode. Only func and shift were timed.
      - Mode ``capture`` from the test constraints with the scan enable low, timed by sign-off at both corners and
-       checked for crossings. The ECO repairs hold in func, shift and capture (R23).
+       checked for crossings. The ECO repairs hold in func, shift and capture (DR23).
      - Sign-off in ``capture``, run R19 (worst +4.805 ns setup, +0.051 ns hold, kit's library).
    * - spare cells
      - No spare cells for a metal-only fix.

@@ -4,40 +4,54 @@ Olingo-CSE integration notes
 Olingo-CSE is one flat hard macro of 2085.12 x 1402.38 um in IHP SG13G2, with six RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs, closed at 122.88 MHz at the slow corner. These notes give what the modem's top level must provide to the
 block and what it gets back. The ports, the registers and the timing at the ports are in the interface document
-(Olingo-CSE interface). They describe release 2.0. Measured figures are from run R31 and the views that ``make
-views`` wrote from it. Run R32, the release run, rebuilt the same layout from an
-empty build folder, with the same final DEF and netlist, and the hand-off views are R32's.
+(Olingo-CSE interface). They describe release 3.0, whose hand-off views are those of its release run,
+R36. Every figure measured on a layout names its run. Runs R31 and R32 are release 2.0's, and R32,
+its release run, rebuilt R31's final DEF and netlist from an empty build folder.
 
 Every stage of the flow, from synthesis to the views, repairs and times with the kit's cell library in
 ``$PDK_ROOT``, revision 0.1.4, and the timing views are written with it. Sign-off times the layout twice, once with
 the flow platform's copy of the library (revision 0.1.3) and once with the kit's revision at the slow, typical and
 fast corners, in modes ``func``, ``shift`` and ``capture``.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base-layer revision of release 2.0, made so that a chip wire of any length on an input pin
+ends on diffusion inside the block. The function, the clocks, the timing targets, the outline and the pins are
+release 2.0's. For the chip it changes the following:
+
+* ID reads 0x4F4C0300. Byte 1 is the base-layer revision (3) and byte 0 the metal revision (0). Firmware must tell
+  the strobe width from ID[15:0]. The strobe is two cycles wide at 0x0101 or more (releases 1.2, 2.0 and 3.0) and
+  one cycle wide at 0x0100 (releases 1.0 and 1.1). This rule replaces the one published with release 1.2, which
+  looked at byte 0 alone and would take releases 2.0 and 3.0 for one-cycle releases.
+* Every input pin that reaches a gate has an antenna diode inside the block, and the LEF abstract carries antenna
+  figures on its signal pins (section Antenna protection).
+* The input capacitance in the Liberty views rises by the diode's on every protected input.
+* The GDS, Liberty, netlist and SPEF views come from release 3.0's own layout and replace release 2.0's, so the chip
+  must time the block with release 3.0's views.
+
 Release 2.0
 -----------
 
 Release 2.0 is a new revision of every layer, base layers and metals, made to lower the block's power. The clocks,
-the timing targets and the footprint are release 1.1's, and the function is release 1.2's. For the chip it changes
-the following:
+the timing targets and the footprint are release 1.1's, and the function is release 1.2's. For a chip that used
+release 1.1 or 1.2 it changed the following, and release 3.0 keeps each change:
 
 * ``subframe_strobe`` is high for two consecutive ``clk`` cycles per detection, as in release 1.2, where releases 1.0
   and 1.1 give one. A register on ``aclk`` in the chip samples every strobe exactly once, in either alignment of the
   pulse to ``aclk``. A one-cycle strobe is missed whenever the ``clk`` edge that ends it is not an ``aclk`` edge. The
   pin is still a flop output with the 3.3 ns output budget on ``clk``, and the chip times the path from it to that
   register as a transfer from ``clk`` to ``aclk``.
-* ID reads 0x4F4C0200. Byte 1 is the base-layer revision (2) and byte 0 the metal revision (0). Firmware must tell
-  the strobe width from ID[15:0]. The strobe is two cycles wide at 0x0101 or more (releases 1.2 and 2.0) and one
-  cycle wide at 0x0100 (releases 1.0 and 1.1). This rule replaces the one published with release 1.2, which looked
-  at byte 0 alone and would take release 2.0 for a one-cycle release.
+* ID read 0x4F4C0200, and the strobe-width rule of section Release 3.0 was first published with it.
 * Added clock gates lower the power (section Power).
-* The GDS, Liberty, netlist and SPEF views come from release 2.0's own layout and replace release 1.1's, so the chip
-  must time the block with release 2.0's views.
+* The GDS, Liberty, netlist and SPEF views came from release 2.0's own layout and replaced release 1.1's.
 * The scan chains are stitched again, and the strobe's hold register is a scan flop in one of them (section Scan).
 
-The outline, the pins and the pin order are release 1.1's, so the LEF abstract of release 2.0 equals release 1.1's,
-which ``make check-views`` checks. The pin and supply tables below hold for both releases. The 22 spare cell groups
-stay, for metal-only fixes of release 2.0. What STOP, START and either reset do between the strobe's two cycles is in
-the specification (Olingo-CSE specification, section Subframe strobe and ID).
+The outline, the pins and the pin order are release 1.1's in releases 2.0 and 3.0. The LEF abstract of release 2.0
+equals release 1.1's, and that of release 3.0 equals it apart from its antenna lines, which ``make check-views``
+checks. The pin and supply tables below hold for releases 1.1 to 3.0. The 22 spare cell groups stay, for metal-only
+fixes. What STOP, START and either reset do between the strobe's two cycles is in the specification (Olingo-CSE
+specification, section Subframe strobe and ID).
 
 Clocks
 ------
@@ -51,9 +65,9 @@ Clocks
 * In test mode the block does not use ``aclk``. Shift and capture run on ``clk`` alone, at up to 50 MHz.
 
 Each clock pin drives one ``sg13g2_buf_16`` in the row nearest it, 10.6 um (``clk_pin_buffer``) and 14.4 um
-(``aclk_pin_buffer``) away across the core margin. The pin carries only that buffer and a short wire, at most 31.6 fF on
-``clk`` and 32.0 fF on ``aclk`` (fast corner, kit's library), and the long wire to the tree roots is repeated behind
-the buffer. The pins are where they were in release 1.0.
+(``aclk_pin_buffer``) away across the core margin. The pin carries only that buffer, its antenna diode and a short
+wire, at most 31.6 fF on ``clk`` and 32.0 fF on ``aclk`` (fast corner, kit's library, R31), and the long wire to the
+tree roots is repeated behind the buffer. The pins are where they were in release 1.0.
 
 The port budgets of the interface count from the mean clock arrival at the block's port registers, so they start
 after the block's own insertion delay. The chip adds that delay when it budgets its side of a port path. The Liberty
@@ -194,6 +208,140 @@ TopMetal2 belongs to the chip. Its lines over the block must keep the kit's rule
 (not checked within inductor regions). TM2.bR is a recommended rule, which the kit's deck checks by default but not
 in its precheck mode.
 
+Antenna protection
+------------------
+
+For the chip, release 3.0 changes the ID (section Release 3.0), the input capacitance in the Liberty views and the
+antenna lines of the LEF. The rest of the abstract is release 1.1's, as listed at the end of this section.
+
+Every signal input pin whose net reaches a gate inside the block has one ``sg13g2_antennanp`` on that net. The flow
+places each diode in the rows next to its pin, across the core margin, before global routing. The diodes of ``clk``
+and ``aclk`` sit beside the root buffer that each clock pin drives (section Clocks). The ten input pins below drive
+nothing inside the block and have no diode:
+
+============================================= ========================================================================
+pins                                          why they are unused
+============================================= ========================================================================
+``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``  The registers are whole 32-bit words, decoded from address bits 11 to 2.
+``s_axi_awprot[2:0]``, ``s_axi_arprot[2:0]``  The slave ignores the protection bits.
+============================================= ========================================================================
+
+Release 2.0's notes asked the chip for a diode beside each input pin that it reaches above Metal3 or over a long
+run. With the diodes inside the block and their figures in the LEF, the chip's router can judge every net into the
+block from the abstract alone.
+
+LEF antenna figures
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/abstract_antenna.py`` adds the antenna figures to the abstract from the final database, after the
+obstructions are written. Areas are in um2. Gate and diffusion areas of the block's cells come from the kit's cell
+LEF, and wire and via areas from the final DEF.
+
+=============================== ============================== =====================================================
+statement                       pins                           value
+=============================== ============================== =====================================================
+``ANTENNAPARTIALMETALAREA``     every signal pin               the pin's shape and the block's own wire on its net,
+                                                               one line per metal layer
+``ANTENNAPARTIALCUTAREA``       every signal pin with vias     the block's own vias on the pin's net, one line per
+                                                               cut layer
+``ANTENNADIFFAREA``             every input pin with a diode   1.0, below the diode's 2.0154 (see below)
+``ANTENNADIFFAREA``             every output pin               the diffusion area of the cell that drives the pin
+``ANTENNAMODEL OXIDE1``         every signal pin               the oxide model of the gate area that follows
+``ANTENNAGATEAREA``             every input pin with a gate    the sum of the gate areas on the pin's net inside the
+                                                               block
+=============================== ============================== =====================================================
+
+The metal and cut areas are sums over the net's shapes, in which overlaps count twice, so they can only overstate the
+block's own metal. The ten unused inputs carry no gate or diffusion area.
+
+The antenna lines of one input and one output pin in the release run's LEF (the pins' other lines left out):
+
+.. code-block:: text
+
+   PIN rx_i[0]
+     DIRECTION INPUT ;
+     USE SIGNAL ;
+     ANTENNAPARTIALMETALAREA 0.1218 LAYER Metal1 ;
+     ANTENNAPARTIALMETALAREA 1.1258 LAYER Metal2 ;
+     ANTENNAPARTIALMETALAREA 3.2750 LAYER Metal3 ;
+     ANTENNAPARTIALCUTAREA 0.0722 LAYER Via1 ;
+     ANTENNAPARTIALCUTAREA 0.0722 LAYER Via2 ;
+     ANTENNADIFFAREA 1.0000 ;
+     ANTENNAMODEL OXIDE1 ;
+       ANTENNAGATEAREA 0.1092 ;
+   END rx_i[0]
+   PIN jd_out_data[0]
+     DIRECTION OUTPUT ;
+     USE SIGNAL ;
+     ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
+     ANTENNAPARTIALMETALAREA 0.3789 LAYER Metal2 ;
+     ANTENNAPARTIALMETALAREA 3.0740 LAYER Metal3 ;
+     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+     ANTENNADIFFAREA 0.7086 ;
+     ANTENNAMODEL OXIDE1 ;
+   END jd_out_data[0]
+
+The diffusion area of a protected input is stated as 1.0 um2 rather than the diode's 2.0154 um2 because of how the
+two antenna checks treat a diode. The technology LEF gives a net with d um2 of diffusion a limit of
+3,200 + (d - 0.16) x 20,000 on its cumulative area ratio, which is 40,308 at the diode's full area, while the kit's
+antenna deck flags any net with a diode above 20,000. With the full area, a chip net that its router accepts could
+fail the deck at the chip's top. At 1.0 um2 the router's limit is exactly 20,000, the deck's.
+
+``make check-views`` holds the figures. It removes the ``ANTENNA`` lines from the LEF and compares what remains with
+release 1.1's checksum, recounts every figure from the final DEF and the kit's cell LEF and compares it with the
+LEF, and has OpenROAD read the LEF in a session of its own. In R36 it passed all 35 items.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each diode adds its input capacitance (about 1.1 fF) and the wire that reaches it to its pin's capacitance in the
+Liberty views, and the new layout moves the rest of the port net. The unused pins stay at zero. Input capacitance
+in the slow Liberty view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - pin
+     - release 2.0, R32 (fF)
+     - release 3.0, R36 (fF)
+   * - ``rx_i[0]``
+     - 13.1
+     - 15.9
+   * - ``s_axi_wdata[0]``
+     - 13.0
+     - 16.5
+   * - ``bist_din[0]``
+     - 14.3
+     - 24.8
+   * - ``clk``
+     - 29.2
+     - 31.5
+   * - ``s_axi_awprot[0]`` (no diode)
+     - 0.0
+     - 0.0
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+The abstract is release 1.1's in everything but its antenna lines:
+
+* the signal pins, their order, shapes, layers and positions, and the supply straps (section Pins and section
+  Supplies)
+* the outline, the layers and the obstructions on Metal1 to TopMetal1 (section Routing over the block)
+* every other line of the LEF, so that the LEF with its antenna lines removed has release 1.1's checksum
+
+Inside the block
+~~~~~~~~~~~~~~~~
+
+The nets into the SRAMs are held to the whole antenna ratio, the metal inside the SRAM included. The flow and
+sign-off read a copy of the SRAM's LEF, written into the build folder at run time, in which each input's gate area
+is scaled down by the SRAM's own metal, so that the router's antenna repair leaves room for it. The kit's antenna
+deck and a stricter copy of it, which counts a diode only from the layer that joins it, run on the final GDS as the
+project's own checks, since sign-off's DRC runs neither. In R36 they found
+nothing (the kit's deck in 788 s and the stricter deck in 687 s on 4 threads, R35).
+
 Test
 ----
 
@@ -279,7 +427,8 @@ keeps the fast clock-to-output.
        by ``make views``
    * - ``olingo_cse.lef``
      - none
-     - ``flow/views.tcl`` (``write_abstract_lef``), obstructions rewritten by ``scripts/abstract_obs.py``
+     - ``flow/views.tcl`` (``write_abstract_lef``), obstructions rewritten by ``scripts/abstract_obs.py``, antenna
+       figures added by ``scripts/abstract_antenna.py``
    * - ``olingo_cse.v``
      - none
      - ``flow/views.tcl`` (``write_verilog``, fill cells left out, antenna diodes kept since the SPEF names them)
@@ -365,10 +514,3 @@ Known limitations
   all six macros (R12).
 * The kit's only fast SRAM view is at 1.32 V and -55 C, against the cells' 1.32 V and -40 C, so the fast views time
   the SRAM paths at -55 C.
-* The LEF abstract carries no antenna figures (no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on its pins), as in
-  release 1.1, whose LEF release 2.0 keeps. In R29's layout 361 of the 375 signal input pins drive one gate each
-  inside the block, mostly a hold delay cell, with no diode on the net; four more have a diode from the router's
-  antenna repair, and ten drive nothing. A chip router that checks antennas therefore does not see those gates, and
-  the chip should put an ``sg13g2_antennanp`` beside each input pin whose wire it brings in above Metal3 or over a
-  long run. Inside the block, the kit's antenna deck finds nothing in the final GDS (own check
-  ``own-antenna-deck``), which sign-off's DRC does not run.

@@ -145,7 +145,7 @@ ends a capture or a midamble run and clears both SRAMs' valid flags. The quadran
 and BIST entry clear it.
 
 ``subframe_strobe`` rises in tracking whenever the chip with the detected index enters the window. It is high for
-two consecutive cycles in releases 1.2 and 2.0 and for one cycle in releases 1.0 and 1.1. Because ``aclk`` is
+two consecutive cycles in releases 1.2, 2.0 and 3.0 and for one cycle in releases 1.0 and 1.1. Because ``aclk`` is
 ``clk`` divided by two and synchronous to it, a register on ``aclk`` samples every two-cycle pulse exactly once,
 whichever ``clk`` edge its own edge falls on. A one-cycle pulse is missed in one of the two alignments.
 

@@ -11,9 +11,10 @@ closed at 122.88 MHz at the slow corner (1.08 V, 125 C). Everything seen at the 
 the interface document (Olingo-CSE interface). This document gives the function bit by bit, the pipeline, the
 floorplan and the clocking.
 
-This document describes release 2.0, a revision of every layer that lowers the power at the same function, clock,
-targets and footprint. Its function is release 1.2's. The subframe strobe is two cycles wide, where releases 1.0 and
-1.1 give one (section Subframe strobe and ID).
+This document describes release 3.0, a new base-layer revision of release 2.0 that puts an antenna diode on every
+input pin that reaches a gate, at release 2.0's function, clocks, targets and footprint. Release 2.0 revised every
+layer to lower the power, and its function is release 1.2's. The subframe strobe is two cycles wide, where releases
+1.0 and 1.1 give one (section Subframe strobe and ID).
 
 Data flow
 ---------
@@ -268,7 +269,7 @@ happens in test mode. STOP and START count from the edge at which their CONTROL 
 the edge at which its ``clk`` copy asserts. In releases 1.0 and 1.1 the pulse ends at that edge in every case.
 
 =============================== ================================================================ ==================
-case                            release 2.0                                                      releases 1.0, 1.1
+case                            releases 2.0 and 3.0                                             releases 1.0, 1.1
 =============================== ================================================================ ==================
 normal detection                Two cycles.                                                      One cycle.
 STOP at edge ``t + 2``          Two cycles, the second from ``hold_q``, which took the detection One cycle.
@@ -289,9 +290,9 @@ test mode, ``capture``          The strobe flop takes the detection alone, becau
                                                                                                  detection.
 =============================== ================================================================ ==================
 
-Release 1.2 behaves as release 2.0 in every functional case, and its strobe flop also takes the detection alone in
-test mode. The core reset acts on a ``clk`` edge because its synchronizers assert it on one (section Clocks and
-resets).
+Release 1.2 behaves as releases 2.0 and 3.0 in every functional case, and its strobe flop also takes the detection
+alone in test mode. The core reset acts on a ``clk`` edge because its synchronizers assert it on one (section Clocks
+and resets).
 
 Byte 1 of the ID register is the base-layer revision and byte 0 the metal revision. Firmware tells the strobe width
 from ID[15:0], by the rule in the interface document (Olingo-CSE interface, sections Register map and Operation).

@@ -39,6 +39,10 @@ R29   736b7b2    GDS, sign-off: FAIL (kit)   +0.135    0.00      +0.068    0    
 R30   2441513    GDS, sign-off: stopped      --        --        --        0         --         --    --
 R31   7f51667    GDS, sign-off: PASS         +0.201    0.00      +0.068    0         0          45419 0.782
 R32   b2e4b72    release run: PASS           +0.201    0.00      +0.068    0         0          45419 0.782
+R33   41219ff    global route (gate stop)    -0.755    -1.81     +0.003    0         --         --    --
+R34   1e7f474    ECO (stopped, diode name)   -0.003    -0.00     +0.004    0         --         --    --
+R35   a55d8bc    GDS, sign-off: PASS         +0.292    0.00      +0.079    0         0          45114 0.775
+R36   815d85e    release run: @@R36 ROW@@
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -66,6 +70,10 @@ setup (-0.093 ns, a lane path after the ECO's last reroute). R30 ran 2441513's E
 stopped during sign-off with the kit's setup at -0.027 ns on the same path; its platform figures were not kept. R31
 ran 7f51667 in a second work tree on a copy of R30's build folder up to routing, and passed both configurations
 (kit's library: setup +0.067 ns, hold +0.050 ns). R32, the release run of b2e4b72 from an empty build folder, built R31's final DEF and netlist and passed both configurations with every fault caught.
+R33 to R36 are release 3.0. R33 built 41219ff from an empty build folder and stopped at the routing gate, and R34
+reran its routing stage with 1e7f474 and stopped in the ECO's first final round; the figures of both are the flow's
+own at global route. R35 reran the ECO and the rest with a55d8bc on R34's routing, in the same build folder, and
+passed both configurations (kit's library: setup +0.091 ns, hold +0.051 ns). @@R36 TEXT@@
 
 Records:
 
@@ -92,11 +100,14 @@ Records:
 * ``r22-eco.png``: the ECO's nets in the east of the core (R21 and R22, one layout).
 * ``r23-power.rst``: release 2.0, the workload power: the breakdown before and after, the clock gates, the tree
   trials, the ECO's slew and setup passes, the closing runs R29 to R31 and the release run R32.
-* ``power/``: the power breakdowns of R22 (release 1.1's layout), R23, R26 and R31, with both cell libraries, written by
-  ``scripts/power_breakdown.py``.
+* ``power/``: the power breakdowns of R22 (release 1.1's layout), R23, R26, R31 and R35, with both cell libraries,
+  written by ``scripts/power_breakdown.py``.
 * ``r26-routed.png``: the routed layout of release 2.0 in R26 (and R27, the same layout).
 * ``r32-routed.png``: the routed layout of release 2.0 in R31 and R32 (one layout).
-* ``signoff.csv``: the figures of release 2.0's two configurations from R31's runs, and of release 1.2's ECO
+* ``r36-release-3.0.rst``: release 3.0, the antenna protection: input diodes, the nets into the SRAMs, both antenna
+  decks, the abstract's figures, the port timing before and after, the runs R33 to R35 and the release run R36.
+* ``r36-routed.png``: the routed layout of release 3.0 in R35 and R36 (one layout).
+* ``signoff.csv``: the figures of release 3.0's two configurations from R35's runs, and of release 1.2's ECO
   configurations from R21's, which left main with release 2.0, written by ``signoff run --record``.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.
 

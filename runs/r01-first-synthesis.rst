@@ -13,7 +13,7 @@ LANES       logic   buffers  ties    flops macros total
 =========== ======= ======== ======= ===== ====== ======
 
 Four lanes come nearest the planned 30,000 cells, and three lanes cost 9,400 more logic cells, mostly the 4:1
-segment muxes on all 256 input bits of every lane and the wider file write decode. This is finding R16 of the design
+segment muxes on all 256 input bits of every lane and the wider file write decode. This is finding DR16 of the design
 review, now measured. ``LANES`` stays at 4. Five lanes are not supported.
 
 The per-unit counts at four lanes, from the synthesis report of the same run, replace the estimates of the

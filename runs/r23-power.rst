@@ -320,7 +320,7 @@ What failed or went unchecked
 * Downsizing cells with slack was not tried: the goal was met without it, and the kit's setup margin is small.
 * Data held still at the lane and combiner inputs was not tried. The lanes' combinational power (6.2 mW for four)
   comes from sweeps that the lanes' gates already bound to 68.7% of the cycles.
-* The SRAM read registers stay on the free-running clock (design review R30), 1.9 mW of sequential power.
+* The SRAM read registers stay on the free-running clock (design review DR30), 1.9 mW of sequential power.
 * The offset of the free-running chain, 0.25 ns, comes from tree trials on R23's placement, not from a derivation.
 * The release run R32 passed; see above for what it built on.
 * R31's stages up to routing are R30's, which R29's placement fed, so R31 is a whole build of 7f51667 only by the
