@@ -72,6 +72,8 @@ def read_lef(path):
             pin["use"] = words[1]
         elif re.fullmatch(r"SHAPE \w+ ;", " ".join(words)) or words in (["PORT"], ["END"]):
             pass
+        elif re.fullmatch(r"ANTENNA(MODEL OXIDE1|[A-Z]+AREA [\d.]+( LAYER \S+)?) ;", " ".join(words)):
+            pass
         elif re.fullmatch(r"LAYER \S+ ;", " ".join(words)):
             layer = words[1]
         elif words[0] == "RECT" and layer is not None and len(words) == 6 and words[5] == ";":
