@@ -29,12 +29,21 @@ check                    what it holds                                    seen t
                          kit, unchanged) on the final GDS: no item, and   Metal1 plate outside the outline; a GDS cut
                          every rule of the deck in its report             to a corner with that plate; a wrong top
                                                                           cell; a missing GDS; ``PDK_ROOT`` unset
+``antenna_deck.py``      the stricter copy of the kit's deck, which       a gate whose 40 um2 Metal1 plate reaches a
+``--strict``             counts a diode only from the layer that joins    diode only through Metal2, which the kit's
+                         it, built from the installed deck at run time    deck passes; release 2.0's final GDS (three
+                                                                          nets into the score SRAMs); the deck's edits
+                                                                          applied other than once
 ``check_views.py``       the views against the GDS (outline, pins on      a LEF pin moved 2 um; Metal3 obstructions
                          labelled shapes, supplies, obstructions, no      removed; ``irq`` on the south edge; ``irq``
                          TopMetal2), pin sides, port names of LEF,        renamed in a Liberty view; a port renamed in
                          netlist and Liberty, view SDC and SPEF on the    the SDC; a net dropped from a SPEF; setup arcs
                          view netlist, Liberty against netlist and SPEF   scaled by 1.5; a cell emptied in the GDS; a
-                         port by port, cell layouts in the GDS            missing file; a truncated SPEF
+                         port by port, cell layouts in the GDS; the       missing file; a truncated SPEF; one pin's
+                         LEF's antenna figures present, every gated       antenna lines removed; one gate area doubled;
+                         input protected, each figure equal to a          release 2.0's views (363 inputs without a
+                         recount from the final DEF, and read back by     diode); no DEF given
+                         OpenROAD
 ======================== ================================================ ==============================================
 
 ``antenna_deck.py`` was added for release 2.0. Sign-off's DRC runs the kit's main deck, which holds no antenna
@@ -47,6 +56,12 @@ pin's label from outside the outline was not caught: the deck did not join the s
 reason was not found, so the fault draws a whole antenna of its own instead. Sign-off's fault run plants it; in a
 scratch copy with only this fault, its faults check caught it in 542 s, nine minutes of them the clean run on the
 whole GDS.
+
+The stricter deck and the antenna figures of the abstract were added for release 3.0. On release 2.0's final GDS
+the stricter deck found 24 items on three nets into the score SRAMs (229.2, 202.4 and 200.4 against 200) in
+8 minutes 12 seconds with 4 threads. On R35's GDS it found nothing in 687 s, and the kit's deck nothing in 788 s,
+the two running side by side. Each new fault was caught in a scratch configuration on R35's build before the
+release run (three faults, 577 s).
 
 The floorplan check runs in CI on every landing, and so do the four-state and the scan shift simulations, on the
 placed netlist. ``make signoff`` runs all five on the final layout (targets ``own-floorplan``, ``own-scan-shift``,

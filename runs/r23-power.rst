@@ -337,5 +337,5 @@ What failed or went unchecked
   On R31's layout the same copy gave 229.2 and 202.4 on those two and 200.4 on a third, into ``u_score/u_sram2``
   about 745 um from the west edge. Those notes let a ratio up to 220 stand at a chip's top. The kit's own deck
   passes both layouts, and nothing was mended.
-* The block's LEF carries no antenna figures, and its input pins have no diode inside the block (integration notes,
-  Known limitations).
+* The block's LEF carries no antenna figures, and its input pins have no diode inside the block. Release 3.0
+  mends both and the three SRAM nets (run record R33 to R36).
