@@ -4,9 +4,9 @@ Olingo-CSE integration notes
 Olingo-CSE is one flat hard macro of 2085.12 x 1402.38 um in IHP SG13G2, with six RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs, closed at 122.88 MHz at the slow corner. These notes give what the modem's top level must provide to the
 block and what it gets back. The ports, the registers and the timing at the ports are in the interface document
-(Olingo-CSE interface). They describe release 3.0, whose hand-off views are those of its release run,
-R36. Every figure measured on a layout names its run. Runs R31 and R32 are release 2.0's, and R32,
-its release run, rebuilt R31's final DEF and netlist from an empty build folder.
+(Olingo-CSE interface). They describe release 3.0, whose hand-off views are those of its release run, R36. Every
+figure measured on a layout names its run. Runs R35 and R36 are release 3.0's, and R36, its release run, rebuilt
+R35's final DEF and netlist from an empty build folder. Runs R31 and R32 are release 2.0's.
 
 Every stage of the flow, from synthesis to the views, repairs and times with the kit's cell library in
 ``$PDK_ROOT``, revision 0.1.4, and the timing views are written with it. Sign-off times the layout twice, once with
@@ -66,46 +66,46 @@ Clocks
 
 Each clock pin drives one ``sg13g2_buf_16`` in the row nearest it, 10.6 um (``clk_pin_buffer``) and 14.4 um
 (``aclk_pin_buffer``) away across the core margin. The pin carries only that buffer, its antenna diode and a short
-wire, at most 31.6 fF on ``clk`` and 32.0 fF on ``aclk`` (fast corner, kit's library, R31), and the long wire to the
+wire, at most 33.6 fF on ``clk`` and 34.5 fF on ``aclk`` (fast corner, kit's library, R35), and the long wire to the
 tree roots is repeated behind the buffer. The pins are where they were in release 1.0.
 
 The port budgets of the interface count from the mean clock arrival at the block's port registers, so they start
 after the block's own insertion delay. The chip adds that delay when it budgets its side of a port path. The Liberty
 views carry it as clock tree path arcs of both clock ports.
 
-The table gives release 2.0's insertion delay of each clock from its pin, in mode ``func`` with the specification's
-``sg13g2_buf_4`` driving each clock pin and the 5% derates (``make records-clock`` on R31's final database, with the
-kit's cell library). Each range runs from the earliest early arrival to the latest late one. Port registers are the
-flops at the far end of every timed path from or to that port group. Release 2.0's tree is about 0.5 ns deeper than
-release 1.1's (``clk`` at its registers 2.085 to 3.010 ns at slow in R19), so the chip must take the delays from
-release 2.0's Liberty views.
+The table gives release 3.0's insertion delay of each clock from its pin, in mode ``func`` with the specification's
+``sg13g2_buf_4`` driving each clock pin and the 5% derates (``make records-clock`` on R35's final database, the
+layout of release run R36, with the kit's cell library). Each range runs from the earliest early arrival to the
+latest late one. Port registers are the flops at the far end of every timed path from or to that port group. Release
+3.0's tree is about 0.3 to 0.4 ns shallower than release 2.0's (``clk`` at its registers 2.587 to 3.742 ns at slow
+in R31), so the chip must take the delays from release 3.0's Liberty views.
 
 ============================================ ================== ==================
 insertion delay (ns)                         slow               fast
 ============================================ ================== ==================
-``clk`` at its registers (5,471)             2.587 to 3.742     1.107 to 1.617
-``clk`` at the SRAM clock pins (6)           2.386 to 2.996     1.036 to 1.329
-``clk`` at the ``rx_*`` registers            2.859 to 3.297     1.224 to 1.414
-``clk`` at the ``jd_in_*`` registers         2.704 to 3.451     1.157 to 1.521
-``clk`` at the ``jd_out_*`` registers        2.799 to 3.451     1.201 to 1.521
-``clk`` at the ``irq``, strobe registers     2.877 to 3.248     1.224 to 1.388
-``clk`` at the ``bist_*`` input registers    2.386 to 3.427     1.036 to 1.512
-``clk`` at the ``bist_dout`` registers       3.001 to 3.524     1.300 to 1.535
-``aclk`` at its registers (115)              2.984 to 3.385     1.278 to 1.464
-``aclk`` at the ``s_axi_*`` registers        2.984 to 3.385     1.278 to 1.464
-``aclk`` less ``clk`` at crossing registers  -0.135 to +0.224   -0.067 to +0.105
+``clk`` at its registers (5,471)             2.314 to 3.320     0.992 to 1.441
+``clk`` at the SRAM clock pins (6)           2.072 to 2.651     0.895 to 1.193
+``clk`` at the ``rx_*`` registers            2.329 to 2.859     1.001 to 1.231
+``clk`` at the ``jd_in_*`` registers         2.474 to 3.083     1.060 to 1.336
+``clk`` at the ``jd_out_*`` registers        2.391 to 3.083     1.023 to 1.337
+``clk`` at the ``irq``, strobe registers     2.458 to 2.823     1.050 to 1.209
+``clk`` at the ``bist_*`` input registers    2.072 to 3.189     0.895 to 1.403
+``clk`` at the ``bist_dout`` registers       2.665 to 3.193     1.151 to 1.416
+``aclk`` at its registers (115)              2.700 to 3.075     1.157 to 1.328
+``aclk`` at the ``s_axi_*`` registers        2.700 to 3.075     1.157 to 1.328
+``aclk`` less ``clk`` at crossing registers  -0.248 to +0.292   -0.115 to +0.128
 ============================================ ================== ==================
 
 The crossings meet hold over the whole window with ideal drivers on both clock pins, as the Liberty views assume.
-The crossing-hold records of R31 set the window as the source latency of ``aclk``, at 0 and at 1.0 ns, with no
+The crossing-hold records of R35 set the window as the source latency of ``aclk``, at 0 and at 1.0 ns, with no
 driving cell and no transition at the clock pins. The worst hold slack at the fast corner over both ends of the
 window:
 
 =========================== ===================== =====================
 crossing hold, fast (ns)    kit's library         platform's library
 =========================== ===================== =====================
-``clk`` to ``aclk``         +0.060                +0.105
-``aclk`` to ``clk``         +0.173                +0.219
+``clk`` to ``aclk``         +0.066                +0.111
+``aclk`` to ``clk``         +0.144                +0.188
 =========================== ===================== =====================
 
 Resets
@@ -155,7 +155,7 @@ database, which must agree pin for pin:
 .. code-block:: text
 
    openroad -python -no_init -exit scripts/integration_tables.py build/views/olingo_cse.lef \
-     --odb build/flow/6_final.odb --run R31 -o doc/integration_tables.rst
+     --odb build/flow/6_final.odb --run R35 -o doc/integration_tables.rst
 
 Supplies
 --------
@@ -170,9 +170,9 @@ lines below, inside the span that all straps of a net share. The kit's rules all
    :end-before: .. end of generated tables
 
 The block's share of the chip's IR drop budget is the specification's 3% of the supply per rail. Sign-off's ir check
-measured 0.075% (0.90 mV) on VDD and 0.100% (1.20 mV) on VSS on release 2.0 in R31, with the flow platform's
-library (0.91 mV and 1.21 mV with the kit's). Release 1.1 measured 0.81 and 1.15 mV in R19. That check feeds a net over its block pins on their highest layer, so
-it takes every TopMetal1 strap as an ideal supply over its whole length (27 VDD and 28 VSS straps). The drop along
+measured 0.089% (1.06 mV) on VDD and 0.096% (1.16 mV) on VSS on release 3.0 in R35, with the flow platform's
+library (1.07 mV and 1.16 mV with the kit's). Release 2.0 measured 0.90 and 1.20 mV in R31. That check feeds a
+net over its block pins on their highest layer, so it takes every TopMetal1 strap as an ideal supply over its whole length (27 VDD and 28 VSS straps). The drop along
 the straps between the chip's via rows and in the chip's own grid is not in the figure, and the chip's analysis must
 add it. The current behind the figure is the workload's power at the typical corner (1.2 V, 25 C), so the figure is
 an estimate.
@@ -180,10 +180,10 @@ an estimate.
 Power
 -----
 
-The power of release 2.0 on the workload is 31.5 mW in R31, 9.7 mW of it in the clock network (32.0 and 9.8 mW with
+The power of release 3.0 on the workload is 30.9 mW in R35, 9.3 mW of it in the clock network (31.4 and 9.5 mW with
 the kit's library), at the typical corner only and without the SRAM accesses (see Known limitations). It is an
-estimate. Release 1.1 gave 39.0 mW (39.6 mW with the kit's library) measured in the same way, so the chip's supply
-current on the block falls by about a fifth. Its split is in the specification (Olingo-CSE specification, section
+estimate. Release 2.0 gave 31.5 mW (32.0 mW with the kit's library) measured in the same way, and release 1.1
+39.0 mW (39.6 mW), so the chip's supply current on the block stays about a fifth below release 1.1's. Its split is in the specification (Olingo-CSE specification, section
 Power).
 
 Release 2.0 adds clock gates to register groups that hold their value in most cycles. Every gate is an
@@ -377,7 +377,7 @@ block times ``rst_n`` and ``aresetn`` as inputs on ``clk``, since the reset sync
 mode both pins must be 0, and ``scan_out`` carries no defined data.
 
 The eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of ``clk``, and hold 5,586 flops,
-the pass-through's and the strobe's hold register included. Their lengths in R31:
+the pass-through's and the strobe's hold register included. Their lengths in R35:
 
 ===== ================== ================== ========
 chain in                 out                flops
@@ -401,8 +401,8 @@ A capture runs like this:
 4. Drive ``scan_en`` high again and shift the result out.
 
 During capture the tester drives ``rst_n`` and ``aresetn`` as pattern inputs, within the 40% budget like every other
-input. Sign-off times capture at both corners with both cell libraries. In R31 the worst capture slack is +4.715 ns
-in recovery (slow; +6.740 ns in setup) and +0.050 ns in hold (fast), both with the kit's library.
+input. Sign-off times capture at both corners with both cell libraries. In R35 the worst capture slack is +5.194 ns
+in recovery (slow; +7.768 ns in setup) and +0.051 ns in hold (fast), both with the kit's library.
 
 The strobe's hold register is a scan flop like any other, through which scan shift passes. In capture the strobe
 flop takes the detection alone, as in every earlier release.
@@ -450,7 +450,7 @@ keeps the fast clock-to-output.
      - ``flow/views_corner.tcl`` with ``VIEWS_CORNER=fast``
 
 The GDS holds the layout of every standard cell and SRAM that the block instantiates, which ``make check-views``
-checks (52 cell types and 45,425 instances in release 2.0's views of R31). Eight cells inside the SRAM layout are
+checks (52 cell types and 45,120 instances in release 3.0's views of R35). Eight cells inside the SRAM layout are
 empty, because the kit's SRAM layout
 ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds`` holds them empty too:
 ``RM_IHPSG13_1P_BITKIT_16x2_`` followed by ``CORNER``, ``EDGE_TB``, ``LE_con_corner``, ``LE_con_edge_lr``,
@@ -476,19 +476,19 @@ Timing views against the layout
 budgets at its ports, once with the Liberty view and once with the block's netlist and SPEF, at each corner in a
 session of its own. Both models get the same constraints, with propagated clocks and the budgets counted from the
 clock edge at the port, so the absolute slacks are not sign-off figures. The table gives the Liberty view's slack
-less the netlist's, over every port of an interface (release 2.0's views of R31). A negative difference means that
+less the netlist's, over every port of an interface (release 3.0's views of R35). A negative difference means that
 the view is pessimistic.
 
 ================================ ====================== ====================== ====================== ======================
 interface                        setup, slow (ns)       hold, slow (ns)        setup, fast (ns)       hold, fast (ns)
 ================================ ====================== ====================== ====================== ======================
-``rx_*``                         -0.032 to -0.026       +0.026 to +0.033       -0.014 to -0.011       +0.011 to +0.012
-``jd_in_*``                      -0.066 to -0.027       +0.027 to +0.058       -0.025 to -0.012       +0.011 to +0.021
-``jd_out_*``                     -0.046                 +0.091 to +0.104       -0.019                 +0.050 to +0.057
-``s_axi_*``                      -0.047 to -0.026       +0.026 to +0.119       -0.020 to -0.011       +0.011 to +0.059
-``bist_*``                       -0.048 to -0.027       +0.026 to +0.096       -0.019 to -0.011       +0.011 to +0.053
-``irq``, ``subframe_strobe``     -0.046                 +0.087 to +0.088       -0.019                 +0.045 to +0.046
-``scan_*``                       -0.046 to -0.030       +0.026 to +0.128       -0.019 to -0.013       +0.011 to +0.069
+``rx_*``                         -0.035 to -0.029       +0.029 to +0.035       -0.016 to -0.014       +0.012 to +0.014
+``jd_in_*``                      -0.079 to -0.030       +0.030 to +0.069       -0.029 to -0.012       +0.012 to +0.025
+``jd_out_*``                     -0.046                 +0.089 to +0.100       -0.019                 +0.048 to +0.054
+``s_axi_*``                      -0.047 to -0.028       +0.028 to +0.117       -0.020 to -0.011       +0.012 to +0.058
+``bist_*``                       -0.062 to -0.030       +0.033 to +0.093       -0.023 to -0.014       +0.013 to +0.051
+``irq``, ``subframe_strobe``     -0.046                 +0.082 to +0.084       -0.019                 +0.043 to +0.044
+``scan_*``                       -0.046 to -0.033       +0.029 to +0.130       -0.019 to -0.014       +0.012 to +0.068
 ================================ ====================== ====================== ====================== ======================
 
 The differences come from what ``write_timing_model`` leaves out at the ports (figures of R12's views). The input
@@ -496,7 +496,7 @@ driver's delay is inside the view's checks and the parent adds it again (0.026 n
 table for early and late, and every output comes out as if loaded with about 10 fF more (0.046 ns at slow). Each is
 a fraction of one port buffer's delay (``sg13g2_buf_1`` into 10 fF, 0.19 to 0.20 ns at slow). We hold every port to
 2% of the ``clk`` period, 0.163 ns, which is below one such delay and equals the margin within which the sign-off
-record takes two slacks as one figure. The worst difference is 0.128 ns, so the views may be used for the block's
+record takes two slacks as one figure. The worst difference is 0.130 ns, so the views may be used for the block's
 port timing.
 
 Not compared are the clocks, the constant inputs (``scan_en``, ``test_mode``) and constant outputs, the ten unread
