@@ -83,8 +83,6 @@ Power and IR drop rest on the typical corner alone, so their figures are estimat
 - The tree builder balances each gate's clock pin with its subtree's delay, yet left the free-running registers
   ahead of the gated ones. The chain at the free-running root is sized by the flow on each layout to an offset of
   0.25 ns, a figure found in tree trials on R23's placement (run record R23 to R32), not derived.
-- Moving the gates to the centre of their registers made no measurable difference to the tree's arrivals in a trial
-  against the placer's own positions. It is kept because each gated branch is then short.
 - The bench's twelve runs sum to about 48 to 55 s in sign-off, over design.json's 40 s, which sign-off uses only to
   warn that gatesim and mutants run longer.
 - The SYNC_DL table is a documented substitute (a Gold family) from `model/syncdl_codes.py`, because TS 25.223,
@@ -95,11 +93,17 @@ Power and IR drop rest on the typical corner alone, so their figures are estimat
 - The ECO after routing can only resize and add buffers beside drivers on a routed database. Buffering along a net
   fails there (RSZ-0075), and rerouted nets are guided without the existing wires (R09). Setup is therefore closed
   before detailed routing and only trimmed after it.
-- No chip-level route with the full abstract placed was tried. The abstract is held by `make check-views` alone.
-- The faults run with the base configuration only. The variant differs in its Liberty files alone, so its checks
-  are those of the base.
-- The crossing-hold, shared-clock and clock-power figures are records made by project scripts, not checks. Sign-off
-  judges the same transfers with the specification's drivers.
+- No chip-level route with the full abstract placed was tried. The abstract and its antenna figures are held by
+  `make check-views` alone. The partial metal and cut areas are checked against a recount from the final DEF, which
+  the same database wrote, so the check proves the writer's arithmetic rather than the layout, and OpenROAD reads
+  back only the gate and diffusion areas.
+- An input diode sits at most 114 um from its pin (median 29.5 um in R35). The `jd_in` pins that face S2's halo
+  get theirs beyond it. No bound is set on that distance.
+- The Liberty views appear to give each input pin's capacitance with the constraints' 10 fF port load added (R32's
+  worst `jd_in` pin read 42.2 fF against 32.2 fF of net capacitance in the port records), as in release 2.0. This
+  was not traced further.
+- The crossing-hold, shared-clock, clock-power and port figures are records made by project scripts, not checks.
+  The faults run with the base configuration only, whose checks the variant shares but for its Liberty files.
 - Stage keys hold the tool versions but not the content of the kit's and the flow platform's files.
 - The locked set of each earlier release (limits, bench and pending list) is not in this repository. A rebuild of
   release 2.0, 1.2, 1.1 or 1.0 from its commit needs the set that was in force at its release.
@@ -132,9 +136,11 @@ OpenROAD read the LEF in a fresh session. `SIGNOFF_ARGS=--record` renews `runs/s
 nothing. From an empty build folder with `NUM_CORES=8`, R32 (release 2.0) took 81 minutes. `make views` alone writes
 the views into `build/views/` and checks them (integration notes, section Views).
 
-`make records-timing`, `records-clock`, `records-route`, `records-place` and `records-power` write the run records'
-figures, the placement picture and the power breakdown (from a sign-off folder, `SIGNOFF_OUT`) from a finished build,
-and build nothing. The timing records cover every mode at both corners on both cell libraries, with the clock depth
+`make records-timing`, `records-clock`, `records-route`, `records-place`, `records-power`, `records-diodes` and
+`records-ports` write the run records' figures, the placement picture, the power breakdown (from a sign-off folder,
+`SIGNOFF_OUT`), the diodes by edge and on the SRAM nets, and the port timing from a finished build, and build
+nothing. Give `VIEWS` with `BUILD` when they read another build, since make drops the views stamp of a build whose
+views folder holds another GDS. The timing records cover every mode at both corners on both cell libraries, with the clock depth
 shared by each worst path's launch and capture. The clock records give the tree, the clock power and the crossing
 hold at both ends of the `aclk` window with ideal clock drivers, on both libraries.
 
