@@ -71,7 +71,9 @@ pins are release 2.0's, and ID reads 0x4F4C0300. The release run is R36 of commi
   inside the macro, so the nets into the SRAMs are held to the whole antenna ratio (design review DR32).
 * A stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it, is an own check
   (``make own-antenna-strict``) beside the kit's deck (``make own-antenna-deck``).
-* The Liberty views' input capacitance rises by the diode's, about 1.1 fF.
+* The Liberty views' input capacitance rises by the diode's (about 1.1 fF) and the wire to it.
+* ``flow/release-3.0-def.sha256`` holds the checksum of R36's final DEF without its date line. The 22 spare cell
+  groups stay.
 
 The chip's side of these changes is in the integration notes (Olingo-CSE integration notes, section Antenna
 protection), and the review's cases are DR32 to DR34 (Olingo-CSE design review). In the RTL, 0892e5d sets the ID.
