@@ -4,9 +4,9 @@ Olingo-CSE integration notes
 Olingo-CSE is one flat hard macro of 2085.12 x 1402.38 um in IHP SG13G2, with six RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs, closed at 122.88 MHz at the slow corner. These notes give what the modem's top level must provide to the
 block and what it gets back. The ports, the registers and the timing at the ports are in the interface document
-(Olingo-CSE interface). They describe release 3.0, whose hand-off views are those of its release run, R36. Every
-figure measured on a layout names its run. Runs R35 and R36 are release 3.0's, and R36, its release run, rebuilt
-R35's final DEF and netlist from an empty build folder. Runs R31 and R32 are release 2.0's.
+(Olingo-CSE interface). They describe release 3.0, whose hand-off views are those of its release run, R37. Every
+figure measured on a layout names its run. Runs R35 to R37 are release 3.0's, and the release runs R36 and R37
+rebuilt R35's final DEF and netlist from an empty build folder. Runs R31 and R32 are release 2.0's.
 
 Every stage of the flow, from synthesis to the views, repairs and times with the kit's cell library in
 ``$PDK_ROOT``, revision 0.1.4, and the timing views are written with it. Sign-off times the layout twice, once with
@@ -75,7 +75,7 @@ views carry it as clock tree path arcs of both clock ports.
 
 The table gives release 3.0's insertion delay of each clock from its pin, in mode ``func`` with the specification's
 ``sg13g2_buf_4`` driving each clock pin and the 5% derates (``make records-clock`` on R35's final database, the
-layout of release run R36, with the kit's cell library). Each range runs from the earliest early arrival to the
+layout of release run R37, with the kit's cell library). Each range runs from the earliest early arrival to the
 latest late one. Port registers are the flops at the far end of every timed path from or to that port group. Release
 3.0's tree is about 0.3 to 0.4 ns shallower than release 2.0's (``clk`` at its registers 2.587 to 3.742 ns at slow
 in R31), so the chip must take the delays from release 3.0's Liberty views.
@@ -290,7 +290,7 @@ fail the deck at the chip's top. At 1.0 um2 the router's limit is exactly 20,000
 
 ``make check-views`` holds the figures. It removes the ``ANTENNA`` lines from the LEF and compares what remains with
 release 1.1's checksum, recounts every figure from the final DEF and the kit's cell LEF and compares it with the
-LEF, and has OpenROAD read the LEF in a session of its own. In R36 it passed all 35 items.
+LEF, and has OpenROAD read the LEF in a session of its own. In R37 it passed all 35 items.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -305,7 +305,7 @@ in the slow Liberty view:
 
    * - pin
      - release 2.0, R32 (fF)
-     - release 3.0, R36 (fF)
+     - release 3.0, R37 (fF)
    * - ``rx_i[0]``
      - 13.1
      - 15.9
@@ -339,7 +339,7 @@ The nets into the SRAMs are held to the whole antenna ratio, the metal inside th
 sign-off read a copy of the SRAM's LEF, written into the build folder at run time, in which each input's gate area
 is scaled down by the SRAM's own metal, so that the router's antenna repair leaves room for it. The kit's antenna
 deck and a stricter copy of it, which counts a diode only from the layer that joins it, run on the final GDS as the
-project's own checks, since sign-off's DRC runs neither. In R36 they found
+project's own checks, since sign-off's DRC runs neither. In R37 they found
 nothing (the kit's deck in 788 s and the stricter deck in 687 s on 4 threads, R35).
 
 Test

@@ -24,8 +24,8 @@ A release stands when that run gives SIGNOFF PASS with every configuration, and 
      - layers and aim
    * - 3.0
      - 0x4F4C0300
-     - R36
-     - 815d85e
+     - R37
+     - 4c1b5b4
      - every layer, a new base-layer revision: an antenna diode on every input pin that reaches a gate, antenna
        figures in the LEF
    * - 2.0
@@ -54,8 +54,8 @@ Release 3.0
 -----------
 
 Release 3.0 is a new base-layer revision of release 2.0. The function, the clocks, the targets, the outline and the
-pins are release 2.0's, and ID reads 0x4F4C0300. The release run is R36 of commit
-815d85e, which gave @@FIG:release run verdict with the checks of each configuration@@ in
+pins are release 2.0's, and ID reads 0x4F4C0300. The release run is R37 of commit
+4c1b5b4, which gave @@FIG:release run verdict with the checks of each configuration@@ in
 @@FIG:release run wall time@@. Against release 2.0:
 
 * One ``sg13g2_antennanp`` sits on the net of every signal input pin that reaches a gate, placed in the rows next to
@@ -72,7 +72,7 @@ pins are release 2.0's, and ID reads 0x4F4C0300. The release run is R36 of commi
 * A stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it, is an own check
   (``make own-antenna-strict``) beside the kit's deck (``make own-antenna-deck``).
 * The Liberty views' input capacitance rises by the diode's (about 1.1 fF) and the wire to it.
-* ``flow/release-3.0-def.sha256`` holds the checksum of R36's final DEF without its date line. The 22 spare cell
+* ``flow/release-3.0-def.sha256`` holds the checksum of R37's final DEF without its date line. The 22 spare cell
   groups stay.
 
 The chip's side of these changes is in the integration notes (Olingo-CSE integration notes, section Antenna

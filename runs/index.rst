@@ -42,7 +42,8 @@ R32   b2e4b72    release run: PASS           +0.201    0.00      +0.068    0    
 R33   41219ff    global route (gate stop)    -0.755    -1.81     +0.003    0         --         --    --
 R34   1e7f474    ECO (stopped, diode name)   -0.003    -0.00     +0.004    0         --         --    --
 R35   a55d8bc    GDS, sign-off: PASS         +0.292    0.00      +0.079    0         0          45114 0.775
-R36   815d85e    release run: @@R36 ROW@@
+R36   815d85e    release run: faults FAIL    +0.292    0.00      +0.079    0         0          45114 0.775
+R37   4c1b5b4    release run: @@R37 ROW@@
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -70,10 +71,12 @@ setup (-0.093 ns, a lane path after the ECO's last reroute). R30 ran 2441513's E
 stopped during sign-off with the kit's setup at -0.027 ns on the same path; its platform figures were not kept. R31
 ran 7f51667 in a second work tree on a copy of R30's build folder up to routing, and passed both configurations
 (kit's library: setup +0.067 ns, hold +0.050 ns). R32, the release run of b2e4b72 from an empty build folder, built R31's final DEF and netlist and passed both configurations with every fault caught.
-R33 to R36 are release 3.0. R33 built 41219ff from an empty build folder and stopped at the routing gate, and R34
+R33 to R37 are release 3.0. R33 built 41219ff from an empty build folder and stopped at the routing gate, and R34
 reran its routing stage with 1e7f474 and stopped in the ECO's first final round; the figures of both are the flow's
 own at global route. R35 reran the ECO and the rest with a55d8bc on R34's routing, in the same build folder, and
-passed both configurations (kit's library: setup +0.091 ns, hold +0.051 ns). @@R36 TEXT@@
+passed both configurations (kit's library: setup +0.091 ns, hold +0.051 ns). R36, the release run of 815d85e,
+built R35's final DEF and netlist and failed only the faults check: the build script of ``views_pin_side`` looked
+for the ``irq`` pin's text without the new antenna lines and stopped. @@R37 TEXT@@
 
 Records:
 
@@ -104,9 +107,10 @@ Records:
   written by ``scripts/power_breakdown.py``.
 * ``r26-routed.png``: the routed layout of release 2.0 in R26 (and R27, the same layout).
 * ``r32-routed.png``: the routed layout of release 2.0 in R31 and R32 (one layout).
-* ``r36-release-3.0.rst``: release 3.0, the antenna protection: input diodes, the nets into the SRAMs, both antenna
-  decks, the abstract's figures, the port timing before and after, the runs R33 to R35 and the release run R36.
-* ``r36-routed.png``: the routed layout of release 3.0 in R35 and R36 (one layout).
+* ``r37-release-3.0.rst``: release 3.0, the antenna protection: input diodes, the nets into the SRAMs, both antenna
+  decks, the abstract's figures, the port timing before and after, the runs R33 to R35 and the release runs R36
+  and R37.
+* ``r37-routed.png``: the routed layout of release 3.0 in R35 to R37 (one layout).
 * ``signoff.csv``: the figures of release 3.0's two configurations from R35's runs, and of release 1.2's ECO
   configurations from R21's, which left main with release 2.0, written by ``signoff run --record``.
 * ``own-checks.rst``: the project's own checks and the bad inputs each was seen to fail on.

@@ -338,4 +338,4 @@ What failed or went unchecked
   about 745 um from the west edge. Those notes let a ratio up to 220 stand at a chip's top. The kit's own deck
   passes both layouts, and nothing was mended.
 * The block's LEF carries no antenna figures, and its input pins have no diode inside the block. Release 3.0
-  mends both and the three SRAM nets (run record R33 to R36).
+  mends both and the three SRAM nets (run record R33 to R37).

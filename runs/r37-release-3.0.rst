@@ -1,4 +1,4 @@
-R33 to R36: release 3.0, antenna protection at the block's boundary
+R33 to R37: release 3.0, antenna protection at the block's boundary
 ===================================================================
 
 Release 3.0 is a new base-layer revision of release 2.0 (ID 0x4F4C0300) with release 2.0's function, clocks,
@@ -49,9 +49,14 @@ R34's ECO then stopped in its first final round: check_antennas found one net in
 since the final rounds run in mode func, so ``dbInst_create`` returned NULL. ECO diodes now carry the round's
 output name, and each starts on its gate pin rather than at the cell's origin, which lay 378 um along the SRAM's
 edge from that pin (a55d8bc). R35 reran the ECO and the rest on R34's routed database and ran ``make signoff SIGNOFF_ARGS=--record
-NUM_CORES=8``. @@R35 VERDICT@@
+NUM_CORES=8``. It gave SIGNOFF PASS with both configurations (30 checks with the platform's library, 29 with the
+kit's) and wrote the record that 815d85e holds. Every own check and ``make check-views`` passed.
 
-R36, the release run, @@R36@@
+R36, the release run of 815d85e from an empty build folder, built R35's final DEF and netlist byte for byte and
+passed every check of both configurations but one: sign-off's faults check caught 21 of 22 faults, and the build
+script of ``views_pin_side`` stopped on an assertion, since it looked for the ``irq`` pin's text with no antenna
+lines between USE and PORT. The script now allows for them (4c1b5b4), and a scratch configuration with that fault
+alone caught it on R35's build in 113 s. R37, the release run of 4c1b5b4, @@R37@@
 
 Input diodes
 ------------
@@ -182,7 +187,9 @@ budgets still pass sign-off's sdc check (@@RUN@@). The full tables are in the re
 What failed or went unchecked
 -----------------------------
 
-* R33 stopped at the routing gate and R34 in the ECO (above). Both causes were flow faults, not new misses.
+* R33 stopped at the routing gate and R34 in the ECO, both on faults of the flow, and the release run R36 on a
+  fault's build script that the new antenna lines broke (above). The other views faults were not read for the same
+  kind of text match, beyond their passing in R36.
 * The stricter deck fails at 200, as the kit's deck does. Sign-off's closing notes let a ratio up to 220 stand for
   this copy; we do not use that allowance.
 * The partial metal and cut areas are checked against a recount from the final DEF, which the database wrote, so

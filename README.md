@@ -11,9 +11,9 @@ It is one flat hard macro in IHP SG13G2, 2085.12 x 1402.38 um, with six RM_IHPSG
 about 33,000 synthesized cells (45,114 placed with scan, spare cells, clock tree, diodes and
 repair), closed at 122.88 MHz (8.138 ns) at the slow corner.
 
-![Routed layout of release 3.0, run R36](runs/r36-routed.png)
+![Routed layout of release 3.0, run R37](runs/r37-routed.png)
 
-**Release 3.0** is run R36, a fresh clone of commit 815d85e built into an empty
+**Release 3.0** is run R37, a fresh clone of commit 4c1b5b4 built into an empty
 build folder with `make signoff SIGNOFF_ARGS=--release NUM_CORES=8`, which gave
 @@FIG:release run verdict with the checks of each configuration@@ in @@FIG:release run wall time@@. It is a new
 base-layer revision of release 2.0 (ID 0x4F4C0300) with release 2.0's function, clocks, targets, outline and pins.
@@ -29,7 +29,7 @@ Commit b2e4b72 rebuilds release 2.0, 7bc9d06 release 1.2 (and release 1.1 on the
 
 Power and IR drop rest on the typical corner alone, so their figures are estimates.
 
-| target | goal or limit | release 3.0, run R36 |
+| target | goal or limit | release 3.0, run R37 |
 |---|---|---|
 | sign-off verdict | SIGNOFF PASS with `--release`, both configurations | @@FIG:verdict, checks, faults and record of both configurations@@ |
 | function, bit-exact against the model | all bench runs pass | 12 of 12 runs pass, on RTL and on the synthesized and final netlists; the extra bench's 2 runs pass on RTL |
@@ -54,8 +54,8 @@ Power and IR drop rest on the typical corner alone, so their figures are estimat
 | abstract antenna figures | equal to a recount from the final DEF and the kit's cell LEF | 4,401 figures on 623 pins, worst difference 0.00000 um2; OpenROAD reads them back |
 | TopMetal2 | none (the chip's layer) | no shape |
 | abstract obstructions | Metal1 to TopMetal1 over the outline, open only at pins | the LEF without its 5,024 antenna lines is release 1.1's, byte for byte (`make check-views`) |
-| line and branch coverage | 90% each | lines 100%, branches 95.9% with the extra bench |
-| mutants caught | 26 of 30, 14 of 20 in control | @@FIG:mutants caught by the design's bench@@ |
+| line and branch coverage | 90% each | lines 99.8%, branches 95.4% by the design's bench alone (100% and 95.9% with the extra bench) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85%) by the design's bench, which binds at a release; 29 of 30 and 18 of 20 with the extra bench |
 | power on the workload | 20 to 40 mW planned | 30.9 mW, 31.4 mW with the kit's library (estimate: typical corner, SRAM accesses not modelled) |
 | workload power goal of release 2.0 | at most 33.0 mW with both libraries | met: 30.926 mW (platform library), 31.409 mW (kit's) |
 | views against the layout | within 0.163 ns a port | worst 0.130 ns (hold, `scan_out[7]`, slow) |
