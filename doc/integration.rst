@@ -170,12 +170,12 @@ lines below, inside the span that all straps of a net share. The kit's rules all
    :end-before: .. end of generated tables
 
 The block's share of the chip's IR drop budget is the specification's 3% of the supply per rail. Sign-off's ir check
-measured 0.089% (1.06 mV) on VDD and 0.096% (1.16 mV) on VSS on release 3.0 in R35, with the flow platform's
-library (1.07 mV and 1.16 mV with the kit's). Release 2.0 measured 0.90 and 1.20 mV in R31. That check feeds a
-net over its block pins on their highest layer, so it takes every TopMetal1 strap as an ideal supply over its whole length (27 VDD and 28 VSS straps). The drop along
-the straps between the chip's via rows and in the chip's own grid is not in the figure, and the chip's analysis must
-add it. The current behind the figure is the workload's power at the typical corner (1.2 V, 25 C), so the figure is
-an estimate.
+measured 0.089% (1.06 mV) on VDD and 0.096% (1.16 mV) on VSS on release 3.0 in R35, with the flow platform's library
+(1.07 mV and 1.16 mV with the kit's). Release 2.0 measured 0.90 and 1.20 mV in R31. That check feeds a net over its
+block pins on their highest layer, so it takes every TopMetal1 strap as an ideal supply over its whole length (27
+VDD and 28 VSS straps). The drop along the straps between the chip's via rows and in the chip's own grid is not in
+the figure, and the chip's analysis must add it. The current behind the figure is the workload's power at the
+typical corner (1.2 V, 25 C), so the figure is an estimate.
 
 Power
 -----
@@ -183,8 +183,8 @@ Power
 The power of release 3.0 on the workload is 30.9 mW in R35, 9.3 mW of it in the clock network (31.4 and 9.5 mW with
 the kit's library), at the typical corner only and without the SRAM accesses (see Known limitations). It is an
 estimate. Release 2.0 gave 31.5 mW (32.0 mW with the kit's library) measured in the same way, and release 1.1
-39.0 mW (39.6 mW), so the chip's supply current on the block stays about a fifth below release 1.1's. Its split is in the specification (Olingo-CSE specification, section
-Power).
+39.0 mW (39.6 mW), so the chip's supply current on the block stays about a fifth below release 1.1's. Its split is
+in the specification (Olingo-CSE specification, section Power).
 
 Release 2.0 adds clock gates to register groups that hold their value in most cycles. Every gate is an
 ``sg13g2_slgcp_1`` inside the block's clock-gate wrapper, and ``scan_en`` is its test enable, so every gate is open

@@ -458,18 +458,19 @@ Power
 -----
 
 The block's power on the workload is at most 33.0 mW with either cell library, at the typical corner, for the whole
-``test=workload`` run of the bench. Release 2.0 measures 31.5 mW with the flow platform's cell library and 32.0 mW
-with the kit's (runs R31 and R32, one layout), against 39.0 and 39.6 mW in release 1.1. The SRAMs' access energy is not in the kit's
-Liberty and is left out, so both figures are estimates. With the platform's library it goes to:
+``test=workload`` run of the bench. Release 3.0 measures 30.9 mW with the flow platform's cell library and 31.4 mW
+with the kit's (run R35, the layout of release run R37), against 31.5 and 32.0 mW in release 2.0 and 39.0 and
+39.6 mW in release 1.1. The SRAMs' access energy is not in the kit's Liberty and is left out, so both figures are
+estimates. With the platform's library it goes to:
 
 ================================= ======== ===================================================================
 part                              mW       what it is
 ================================= ======== ===================================================================
-clock network                     9.7      1,594 tree buffers (6.3), 219.0 mm of clock wire (2.5), register clock
+clock network                     9.3      1,559 tree buffers (5.9), 220.6 mm of clock wire (2.5), register clock
                                            pins (0.7) and 66 clock gates (0.2)
-sequential                        10.3     5,608 registers; the 965 on a free-running clock take 5.5, of which
-                                           the pass-through's 262 take 2.4 and the SRAM read registers 1.9
-combinational                     11.4     the lanes (6.3 for four), repair and port buffers (3.3) and the rest
+sequential                        10.3     5,608 registers; the 965 on a free-running clock include the
+                                           pass-through's 262, which take 2.4
+combinational                     11.2     the lanes (6.2 for four), repair and port buffers (3.1) and the rest
 macros                            0.03     the SRAMs' leakage and clock pins
 ================================= ======== ===================================================================
 

@@ -48,8 +48,8 @@ R34's ECO then stopped in its first final round: check_antennas found one net in
 (``u_score/u_sram0/u_macro/A_BIST_ADDR[7]``), and the diode for it took the name of the func pass's first diode,
 since the final rounds run in mode func, so ``dbInst_create`` returned NULL. ECO diodes now carry the round's
 output name, and each starts on its gate pin rather than at the cell's origin, which lay 378 um along the SRAM's
-edge from that pin (a55d8bc). R35 reran the ECO and the rest on R34's routed database and ran ``make signoff SIGNOFF_ARGS=--record
-NUM_CORES=8``. It gave SIGNOFF PASS with both configurations (30 checks with the platform's library, 29 with the
+edge from that pin (a55d8bc). R35 reran the ECO and the rest on R34's routed database and ran
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8``. It gave SIGNOFF PASS with both configurations (30 checks with the platform's library, 29 with the
 kit's) and wrote the record that 815d85e holds. Every own check and ``make check-views`` passed.
 
 R36, the release run of 815d85e from an empty build folder, built R35's final DEF and netlist byte for byte and
@@ -72,7 +72,8 @@ From ``make records-diodes`` on R35's final database:
    south       154        154
    total       377        367
    diode to pin: median 29.5 um, farthest 114.1 um (jd_in_data[9])
-   inputs that drive nothing (10): s_axi_araddr[1:0] s_axi_arprot[2:0] s_axi_awaddr[1:0] s_axi_awprot[2:0]
+   inputs that drive nothing (10): s_axi_araddr[0] s_axi_araddr[1] s_axi_arprot[0] s_axi_arprot[1]
+     s_axi_arprot[2] s_axi_awaddr[0] s_axi_awaddr[1] s_axi_awprot[0] s_axi_awprot[1] s_axi_awprot[2]
    gated inputs without a diode (0): none
 
 The farthest diodes belong to ``jd_in`` pins that face the halo of S2, where the nearest rows lie beyond it.
