@@ -54,9 +54,10 @@ Release 3.0
 -----------
 
 Release 3.0 is a new base-layer revision of release 2.0. The function, the clocks, the targets, the outline and the
-pins are release 2.0's, and ID reads 0x4F4C0300. The release run is R37 of commit
-4c1b5b4, which gave @@FIG:release run verdict with the checks of each configuration@@ in
-@@FIG:release run wall time@@. Against release 2.0:
+pins are release 2.0's, and ID reads 0x4F4C0300. The release run is R37 of commit 4c1b5b4, which gave SIGNOFF PASS
+with both configurations, 31 checks with the flow platform's cell library (22 of 22 faults caught, record 23 of 23)
+and 30 with the kit's (record 23 of 23), in 106 minutes. Every own check, both antenna decks among them, and ``make
+check-views`` (35 items) passed on the same layout. Against release 2.0:
 
 * One ``sg13g2_antennanp`` sits on the net of every signal input pin that reaches a gate, placed in the rows next to
   its pin before global routing. The diodes of ``clk`` and ``aclk`` sit beside their root buffers. The ten AXI

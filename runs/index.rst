@@ -43,7 +43,7 @@ R33   41219ff    global route (gate stop)    -0.755    -1.81     +0.003    0    
 R34   1e7f474    ECO (stopped, diode name)   -0.003    -0.00     +0.004    0         --         --    --
 R35   a55d8bc    GDS, sign-off: PASS         +0.292    0.00      +0.079    0         0          45114 0.775
 R36   815d85e    release run: faults FAIL    +0.292    0.00      +0.079    0         0          45114 0.775
-R37   4c1b5b4    release run: @@R37 ROW@@
+R37   4c1b5b4    release run: PASS           +0.292    0.00      +0.079    0         0          45114 0.775
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -74,9 +74,10 @@ ran 7f51667 in a second work tree on a copy of R30's build folder up to routing,
 R33 to R37 are release 3.0. R33 built 41219ff from an empty build folder and stopped at the routing gate, and R34
 reran its routing stage with 1e7f474 and stopped in the ECO's first final round; the figures of both are the flow's
 own at global route. R35 reran the ECO and the rest with a55d8bc on R34's routing, in the same build folder, and
-passed both configurations (kit's library: setup +0.091 ns, hold +0.051 ns). R36, the release run of 815d85e,
-built R35's final DEF and netlist and failed only the faults check: the build script of ``views_pin_side`` looked
-for the ``irq`` pin's text without the new antenna lines and stopped. @@R37 TEXT@@
+passed both configurations (kit's library: setup +0.091 ns, hold +0.051 ns). R36, the release run of 815d85e, built
+R35's final DEF and netlist and failed only the faults check: the build script of ``views_pin_side`` looked for the
+``irq`` pin's text without the new antenna lines and stopped. R37, the release run of 4c1b5b4 from an empty build
+folder, built the same layout and passed both configurations with every fault caught.
 
 Records:
 

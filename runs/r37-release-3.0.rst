@@ -56,7 +56,10 @@ R36, the release run of 815d85e from an empty build folder, built R35's final DE
 passed every check of both configurations but one: sign-off's faults check caught 21 of 22 faults, and the build
 script of ``views_pin_side`` stopped on an assertion, since it looked for the ``irq`` pin's text with no antenna
 lines between USE and PORT. The script now allows for them (4c1b5b4), and a scratch configuration with that fault
-alone caught it on R35's build in 113 s. R37, the release run of 4c1b5b4, @@R37@@
+alone caught it on R35's build in 113 s. R37, the release run of 4c1b5b4, built the same final DEF (280b733c...) and
+gave SIGNOFF PASS with both configurations in 106 minutes: 31 checks with the platform's library (22 of 22 faults
+caught, record 23 of 23) and 30 with the kit's (record 23 of 23). Every own check and ``make check-views`` (35
+items) passed.
 
 Input diodes
 ------------
@@ -103,10 +106,10 @@ Antenna decks
 -------------
 
 ============================== ============================================== ==================================
-deck on the final GDS          release 2.0 (R32)                              release 3.0 (@@RUN@@)
+deck on the final GDS          release 2.0 (R32)                              release 3.0 (R35, R36, R37)
 ============================== ============================================== ==================================
-kit's antenna deck             no item                                        @@KIT DECK@@
-stricter deck                  24 items on three nets into u_score's SRAMs    @@STRICT DECK@@
+kit's antenna deck             no item                                        no item (788, 653, 814 s)
+stricter deck                  24 items on three nets into u_score's SRAMs    no item (687, 570, 683 s)
                                (229.2 and 202.4 into u_sram0, 200.4 into
                                u_sram2), 8 min 12 s with 4 threads
 ============================== ============================================== ==================================
@@ -183,7 +186,7 @@ input group         slew, slow (ns)       net cap, slow (fF)     setup, slow (ns
 
 Each port net gained the diode (about 1.1 fF) and the wire to it, up to 114 um, so the worst net of each group
 rose by 1.7 to 11.3 fF and its slew by up to 17 ps. Input hold at the fast corner fell by up to 80 ps, with at least 71 ps left; the port
-budgets still pass sign-off's sdc check (@@RUN@@). The full tables are in the records folder of each build.
+budgets still pass sign-off's sdc check (R37). The full tables are in the records folder of each build.
 
 What failed or went unchecked
 -----------------------------

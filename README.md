@@ -13,10 +13,12 @@ repair), closed at 122.88 MHz (8.138 ns) at the slow corner.
 
 ![Routed layout of release 3.0, run R37](runs/r37-routed.png)
 
-**Release 3.0** is run R37, a fresh clone of commit 4c1b5b4 built into an empty
-build folder with `make signoff SIGNOFF_ARGS=--release NUM_CORES=8`, which gave
-@@FIG:release run verdict with the checks of each configuration@@ in @@FIG:release run wall time@@. It is a new
-base-layer revision of release 2.0 (ID 0x4F4C0300) with release 2.0's function, clocks, targets, outline and pins.
+**Release 3.0** is run R37, a fresh clone of commit 4c1b5b4 built into an empty build folder with `make signoff
+SIGNOFF_ARGS=--release NUM_CORES=8`, which gave SIGNOFF PASS with both configurations, 31 checks with the flow
+platform's cell library (22 of 22 faults caught, record 23 of 23) and 30 with the kit's (record 23 of 23), in 106
+minutes. Every own check, both antenna decks among them, and `make check-views` (35 items) passed on the same
+layout, whose final DEF is R35's (`flow/release-3.0-def.sha256`). It is a new base-layer revision of release 2.0 (ID
+0x4F4C0300) with release 2.0's function, clocks, targets, outline and pins.
 One `sg13g2_antennanp` sits on the net of every signal input pin that reaches a gate, and the abstract LEF carries
 antenna figures, written by `scripts/abstract_antenna.py` and held by `make check-views`. The nets into the SRAMs
 are held to the whole antenna ratio through a run-time copy of the SRAM's LEF, and a stricter copy of the kit's
@@ -31,7 +33,7 @@ Power and IR drop rest on the typical corner alone, so their figures are estimat
 
 | target | goal or limit | release 3.0, run R37 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS with `--release`, both configurations | @@FIG:verdict, checks, faults and record of both configurations@@ |
+| sign-off verdict | SIGNOFF PASS with `--release`, both configurations | SIGNOFF PASS with both configurations (R37): platform 31 checks, 22 of 22 faults caught, record 23 of 23; kit's 30 checks, record 23 of 23 |
 | function, bit-exact against the model | all bench runs pass | 12 of 12 runs pass, on RTL and on the synthesized and final netlists; the extra bench's 2 runs pass on RTL |
 | sweep length (four lanes) | at most 86 cycles | 64 cycles |
 | sweep cycles x lanes | at most 258 | 256 |
@@ -133,7 +135,7 @@ routed segment-file port net against 400 um, TopMetal2 use and spacing in the GD
 removed to release 1.1's checksum, recounts every antenna figure from the final DEF and the kit's cell LEF, and has
 OpenROAD read the LEF in a fresh session. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` adds the faults that need the layout. `make -n signoff` prints the recipe and builds
-nothing. From an empty build folder with `NUM_CORES=8`, R32 (release 2.0) took 81 minutes. `make views` alone writes
+nothing. From an empty build folder with `NUM_CORES=8`, R37 (release 3.0) took 106 minutes. `make views` alone writes
 the views into `build/views/` and checks them (integration notes, section Views).
 
 `make records-timing`, `records-clock`, `records-route`, `records-place`, `records-power`, `records-diodes` and
