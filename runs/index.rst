@@ -46,6 +46,7 @@ R36   815d85e    release run: faults FAIL    +0.292    0.00      +0.079    0    
 R37   4c1b5b4    release run: PASS           +0.292    0.00      +0.079    0         0          45114 0.775
 R38   7ab774b    views, trial on R37's build +0.292    0.00      +0.079    0         0          45114 0.775
 R39   e8fca85    release run: PASS           +0.292    0.00      +0.079    0         0          45114 0.775
+R40   3b6d75c    synthesis, size check: PASS --        --        --        --        --         32566 --
 ===== ========== =========================== ========= ========= ========= ========= ========== ===== =========
 
 R02 to R04 time with ideal clocks and placement parasitics; hold is repaired only after the clock tree. R05 ran
@@ -85,6 +86,9 @@ R38 and R39 are release 3.1, whose layout is release 3.0's. R38 ran on a copy of
 the chip-level trial at 7ab774b. R39, the release run of e8fca85 from an empty build folder, built the same
 layout again and passed both configurations with every fault caught, every own check, ``make check-views`` and
 ``make chip-trial``.
+R40 synthesized 3b6d75c into an empty build folder and ran sign-off's size check alone (``--only size``) with both
+configurations: 30,646 logic cells (buffers and ties aside) against the bar of 45,000, 1.5 times the planned 30,000
+cells, PASS with both. Its cell column, like R01's, is the synthesized netlist's, and its counts equal R39's.
 
 Records:
 

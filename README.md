@@ -43,7 +43,7 @@ Power and IR drop rest on the typical corner alone, so their figures are estimat
 | sweep cycles x lanes | at most 258 | 256 |
 | pass-through latency | exactly two cycles | 2 cycles |
 | outline | die area at most 2,925,000 um2 | 2085.12 x 1402.38 um, 2,924,131 um2 (release 1.1's) |
-| planned size | about 30,000 cells | 30,646 logic cells (32,566 synthesized, 45,114 placed with scan, spare cells, tree, diodes and repair) |
+| planned size | about 30,000 cells; sign-off's size check allows 45,000 logic cells (1.5 times 30,000) | 30,646 logic cells, passing the size check with both configurations (R40); 32,566 synthesized, 45,114 placed with scan, spare cells, tree, diodes and repair |
 | spare cells | 22 groups of ten | 220, 0.49% of the placed cells |
 | starting utilization | 53% | 52.82% after the scan swap, before any diode; 58.8% final with macros |
 | setup, slow corner, OCV, modes func, shift and capture, both libraries | met | +0.292 ns worst (func, slow, platform library); +0.091 ns (func, slow, kit's library) |
