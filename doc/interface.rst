@@ -58,11 +58,15 @@ Sample stream
 -------------
 
 The receive filter presents one sample in each cycle in which ``rx_valid`` is high, at the real rate one every 48
-cycles. Samples alternate between phase 0 and phase 1 of a chip, starting with phase 0 after a core reset. START does
-not change the pairing. A complete chip waits in a one-chip staging register until the window takes it. A chip that
-completes while another still waits is dropped whole, so the phases never slip. While the engine sweeps, a drop sets
-event OVERRUN and, during a search, the INVALID bit of TIMING. Samples are accepted in every state, including idle,
-where the window takes each chip at once.
+cycles. Samples alternate between phase 0 and phase 1 of a chip, starting with phase 0 after a core reset. Samples
+presented while ``rst_n`` is low or less than 4 ``aclk`` periods after it rises may be lost, so the receive filter
+must start its stream with a phase 0 sample no earlier than that. START does not change the pairing. A complete chip
+waits in a one-chip staging register until the window takes it. With the window free, a chip whose second sample is
+presented in cycle ``n`` enters the window at the edge that ends cycle ``n + 2``. The window takes at most one chip
+every ``ceil(256 / LANES) + 1`` cycles (65 with four lanes, 87 with three), and the staging register holds one more.
+A chip that completes while another still waits is dropped whole, so the phases never slip. While the engine sweeps,
+a drop sets event OVERRUN and, while SEARCHING is set, the INVALID bit of TIMING. Samples are accepted in every
+state, including idle, where the window takes each chip at once.
 
 Pass-through
 ------------
@@ -75,7 +79,8 @@ Register map
 ------------
 
 The AXI4-Lite slave decodes ``s_axi_awaddr[11:2]`` and ``s_axi_araddr[11:2]``. ``wstrb`` selects bytes in every
-writable register. ``awprot`` and ``arprot`` are ignored. Fields not listed read 0.
+writable register. ``awprot`` and ``arprot`` are ignored. Fields not listed read 0. Fields without a stated reset
+value reset to 0.
 
 ======= =============== ===== =============================================================================
 offset  name            type  fields
@@ -97,11 +102,14 @@ offset  name            type  fields
 0x028   MIDAMBLE        RO    [1:0] chosen midamble ``k``, [11:8] shift of the largest tap, [12] its phase,
                               [30:16] its magnitude
 0x02C   MAIN_TAP        RO    [15:0] ``hI``, [31:16] ``hQ``, two's complement
-0x030   DWPTS           RO    [15:0] ``dI``, [31:16] ``dQ``, two's complement, of the newest capture
+0x030   DWPTS           RO    [15:0] ``dI``, [31:16] ``dQ``, two's complement, of the newest capture, written at
+                              the sweep of the detected position (capture offset 959)
 0x034   PHASE           RO    [1:0] newest quadrant, [3:2], [5:4], [7:6] the three before it, [10:8] quadrants
                               held (0 to 4), [16] S1 matched, [17] S2 matched; slots not held read 0
 0x038   PERFORMANCE     RO    [15:0] length of the last sweep in cycles, first issue to last issue
-0x03C   SUBFRAMES       RO    [6:0] subframes accumulated in the running search, [31:16] captures completed since START, modulo 65,536
+0x03C   SUBFRAMES       RO    [6:0] subframes accumulated in the running search: 0 at START and at a restart, N
+                              at a detection, unchanged in tracking, by STOP and in BIST; [31:16] captures
+                              completed since START, modulo 65,536
 0x040   MID_CONTROL     RW    [0] LOADED, reset 0
 0x100   MID_CODE        RW    16 words: basic midamble ``k`` bit ``n`` is bit ``n mod 32`` of the word at
         .. 0x13C              ``0x100 + 16 k + 4 (n >> 5)``, reset 0
@@ -137,7 +145,7 @@ Firmware runs a search like this:
    then sets MID_CONTROL.LOADED.
 5. In every subframe the capture runs (CAPTURE_DONE). If LOADED was set when the capture ended, the midamble unit
    runs (MIDAMBLE_BUSY, then MIDAMBLE_DONE with MIDAMBLE and MAIN_TAP), followed by the quadrant (PHASE_DONE with
-   DWPTS and PHASE). Four consecutive quadrants that match S1 or S2 raise MULTIFRAME.
+   PHASE). Four consecutive quadrants that match S1 or S2 raise MULTIFRAME.
 6. CONTROL.STOP ends tracking or a search. START during a search or tracking starts a new search at once.
 
 ACCUM is read at START. THRESHOLD is read at each decision. A START and a STOP in one write act as STOP, and START
@@ -146,10 +154,12 @@ only at a detection. MIDAMBLE and MAIN_TAP change only when a run of the midambl
 ends a capture or a midamble run and clears both SRAMs' valid flags. The quadrant history survives STOP, and START
 and BIST entry clear it.
 
-``subframe_strobe`` rises in tracking whenever the chip with the detected index enters the window. It is high for
-two consecutive cycles in releases 1.2, 2.0 and 3.0 and for one cycle in releases 1.0 and 1.1. Because ``aclk`` is
-``clk`` divided by two and synchronous to it, a register on ``aclk`` samples every two-cycle pulse exactly once,
-whichever ``clk`` edge its own edge falls on. A one-cycle pulse is missed in one of the two alignments.
+``subframe_strobe`` rises in tracking whenever the chip with the detected index enters the window. The first strobe
+comes at the first entry of chip ``p`` after the decision, so for ``p`` = 0 it can come one subframe after DETECTED.
+It is high for two consecutive cycles in releases 1.2, 2.0 and 3.0 and for one cycle in releases 1.0 and 1.1.
+Because ``aclk`` is ``clk`` divided by two and synchronous to it, a register on ``aclk`` samples every two-cycle
+pulse exactly once, whichever ``clk`` edge its own edge falls on. A one-cycle pulse is missed in one of the two
+alignments.
 
 Firmware tells the strobe width from ID[15:0], the base-layer and metal revisions read together:
 
@@ -167,8 +177,9 @@ case                                            outcome
 =============================================== ================================================================
 AXI read and write pending together             The slave performs one access at a time. When a whole write (its
                                                 address and data) and a read address are both held, the write
-                                                goes first, and the read starts after the write response has been
-                                                accepted. A read can pass a write whose data has not arrived.
+                                                goes first. The read starts when the slave is free and no whole
+                                                write is held, so writes that keep coming delay it. A read can
+                                                pass a write whose data has not arrived.
 AXI write and read of one register together     Ordered as above, so the read returns the written value.
 MID_CODE written while the midamble unit runs   SLVERR and no change. The unit's result is unchanged.
 MID_CONTROL.LOADED set during a capture         The unit runs when that capture ends.
@@ -181,6 +192,8 @@ capture and the midamble unit at the swap       The unit reads the SRAM whose ca
 BIST against functional use                     BIST wins. Entering BIST ends any search or tracking (the engine
                                                 goes idle) and stops every functional SRAM access.
 START while a capture or the midamble unit runs Both are stopped. The SRAMs' valid flags are cleared.
+STOP, START or BIST entry before a decision     The decision is dropped: no DETECTED or RESTARTED follows, and
+                                                PEAK_SCORE and TIMING are not written.
 STOP, START or a reset during a strobe          A STOP, a START or an AXI reset leaves the pulse its two cycles.
                                                 A core reset that asserts between them ends the pulse after one
                                                 (specification, section Subframe strobe and ID).
@@ -198,8 +211,10 @@ reset        minimum low time             what it does alone
 ``rst_n``    4 ``aclk`` periods, 65.1 ns  Resets the engine, the register bank and the BIST register to their reset
                                           values. The AXI slave holds its ready outputs low from 2 ``aclk`` edges
                                           after ``rst_n`` falls (3 at most) until the core has left reset. A
-                                          transfer that the slave accepted before then completes, with SLVERR if
-                                          the core reset cut it. The pass-through keeps running.
+                                          transfer whose access would start while the ready outputs are held low,
+                                          such as one accepted at the edge at which they fall, is answered SLVERR
+                                          with read data 0 and changes nothing. Every other transfer completes
+                                          normally. The pass-through keeps running.
 ``aresetn``  4 ``aclk`` periods, 65.1 ns  Resets the AXI slave. BVALID and RVALID fall within 3 ``aclk`` edges
                                           after ``aresetn`` falls. The core keeps running, and a write that was
                                           under way is performed whole or not at all. No register changes.
@@ -216,9 +231,11 @@ BIST
 ----
 
 The chip's memory-test controller owns the six SRAMs while ``bist_en`` is high. ``bist_en`` is registered, and the
-register drives every macro's ``A_BIST_EN``. Entering BIST sets STATUS.BIST_ACTIVE and forces the engine idle.
-Leaving it clears BIST_ACTIVE and sets event BIST_EXIT. The SRAM contents are then undefined, so firmware must start
-a new search.
+register drives every macro's ``A_BIST_EN``. While ``bist_en`` is low the BIST inputs are ignored, except in the
+cycle after it falls, in which ``bist_men`` must be low. Entering BIST sets STATUS.BIST_ACTIVE and forces the engine
+idle. Leaving it clears BIST_ACTIVE and sets event BIST_EXIT. The SRAM contents are then undefined, so firmware must
+start a new search. A core reset with ``bist_en`` high sets no BIST_EXIT. BIST_ACTIVE returns with the BIST register
+after the reset, and the SRAMs keep their contents.
 
 ================ ========================
 ``bist_sel``     SRAM
@@ -233,7 +250,7 @@ last one. The address, data, mask and enables are shared by all six SRAMs. Only 
 ``bist_men``. An access presented in cycle ``n`` is performed at the clock edge that ends cycle ``n``. A read's data
 is on ``bist_dout`` throughout cycle ``n + 3``: the SRAM's near-pin dout register takes it at the next edge, and the
 readback register at the edge after. In other cycles ``bist_dout`` carries no defined data. Reads and writes may be
-presented in every cycle.
+presented in every cycle. A read with a write in one access returns the word as written.
 
 Scan
 ----

@@ -152,7 +152,7 @@ position makes one read-modify-write:
    n > 0:   score(p) = min(score(p) + value(p), 65535)
 
 Because ``85 * 768 = 65,280``, 85 subframes cannot saturate, and the count is limited to 85. The first subframe
-writes instead of adding, so no clear pass is needed.
+writes instead of adding, so no clear pass is needed. Only a search writes S0 to S3.
 
 During subframe ``N-1`` the peak tracker keeps the largest new score, its position, and that position's code and
 phase of this subframe. It replaces the peak only on a strictly larger score, and positions come in increasing order,
@@ -301,16 +301,17 @@ from ID[15:0], by the rule in the interface document (Olingo-CSE interface, sect
 Timing in the subframe
 ----------------------
 
-============================== ========================================================
+============================== ===========================================================================
 step                           when, in chips
-============================== ========================================================
+============================== ===========================================================================
 window shift                   once per chip (96 clk cycles at the real rate)
 sweep                          64 clk cycles with four lanes, plus six to drain
 score read-modify-write        once per position, within the next chip
 capture m                      chips ``cs`` to ``cs + 1023``, written one chip late
-midamble unit                  4,105 clk cycles (43 chips) after the capture ends (bench workload run)
-quadrant                       19 cycles after the midamble unit, about 108 chips after the SYNC_DL
-============================== ========================================================
+midamble unit                  MIDAMBLE_DONE exactly 4,105 clk cycles (43 chips) after CAPTURE_DONE
+quadrant                       PHASE_DONE exactly 19 cycles after MIDAMBLE_DONE, about 108 chips after the
+                               SYNC_DL
+============================== ===========================================================================
 
 At the real rate a chip lasts 96 cycles and a sweep takes 64 plus 6, so the engine is idle a quarter of the time.
 With three lanes the sweep takes 86 cycles plus the drain and still fits.
@@ -350,7 +351,7 @@ AXI reset, clk domain        AXI reset, one ``clk`` stage                   the 
 The core reset follows the core hold, so the slave refuses new transfers before the core goes into reset and
 accepts them only after the core has left it. A request raised on the edge at which the hold asserts is still
 answered by the bank, one ``aclk`` period before the core reset arrives. An accepted transfer that would start while
-the core is in reset completes at once with SLVERR. The crossing's address, data and strobe flops have no reset. In test
+the ready outputs are held low completes at once with SLVERR. The crossing's address, data and strobe flops have no reset. In test
 mode every reset copy is replaced by its pin, so the tester controls the flops directly. The minimum lengths and what
 each reset alone does are in the interface document.
 
