@@ -232,8 +232,8 @@ BIST
 
 The chip's memory-test controller owns the six SRAMs while ``bist_en`` is high. ``bist_en`` is registered, and the
 register drives every macro's ``A_BIST_EN``. While ``bist_en`` is low the BIST inputs are ignored, except in the
-cycle after it falls, in which ``bist_men`` must be low. Entering BIST sets STATUS.BIST_ACTIVE and forces the engine
-idle. Leaving it clears BIST_ACTIVE and sets event BIST_EXIT. The SRAM contents are then undefined, so firmware must
+first cycle in which it is low, in which ``bist_men`` must be low. Entering BIST sets STATUS.BIST_ACTIVE and forces
+the engine idle. Leaving it clears BIST_ACTIVE and sets event BIST_EXIT. The SRAM contents are then undefined, so firmware must
 start a new search. A core reset with ``bist_en`` high sets no BIST_EXIT. BIST_ACTIVE returns with the BIST register
 after the reset, and the SRAMs keep their contents.
 
